@@ -177,8 +177,8 @@ module rrg_dec_sequencer
   assign step = phase[6:0];
   assign slot = step_slot(step);
   assign position = slot_position(slot);
-  assign column = CODE_COL[layer][position];
-  assign previous_column = CODE_COL[layer-3'd1][position];
+  assign column = code_col(layer, position);
+  assign previous_column = code_col(layer - 3'd1, position);
   assign reading = busy && live && phase < 8'(STEPS);
   assign word_start = reading && !step_sub(step[0]);
   assign first_iteration = iteration == 4'd1;
@@ -213,7 +213,7 @@ module rrg_dec_sequencer
       read_shared <= 1'b0;
     end else begin
       read_addr <= {column, slot_half(slot)};
-      read_shift <= CODE_SHIFT[layer][position];
+      read_shift <= code_shift(layer, position);
       read_half <= slot_half(slot);
       read_sub <= step_sub(step[0]);
       sign_read_addr <= {layer[2:1], slot};
@@ -397,7 +397,7 @@ module rrg_dec_sequencer
       write_layer <= 3'd0;
       write_iteration <= 4'd0;
     end else begin
-      back_shift <= CODE_SHIFT[back_layer][back_slot_position];
+      back_shift <= code_shift(back_layer, back_slot_position);
       back_half <= slot_half(back_slot);
       back_sub <= step_sub(back_step[0]);
       select_position <= back_slot_position;
@@ -405,7 +405,7 @@ module rrg_dec_sequencer
       select_sub <= step_sub(back_step[0]);
       select_layer <= back_layer;
       select_iteration <= back_iteration;
-      select_addr <= {CODE_COL[back_layer][back_slot_position], slot_half(back_slot)};
+      select_addr <= {code_col(back_layer, back_slot_position), slot_half(back_slot)};
       back_position <= select_position;
       sum_sub <= select_sub;
       sum_step <= select_step;

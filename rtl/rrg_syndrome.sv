@@ -29,9 +29,9 @@ module rrg_syndrome
     seen = 0;
     found = '0;
     for (int layer = 0; layer < 8; layer++) begin
-      if (int'(CODE_COL[layer][column/2]) == column) begin
+      if (int'(code_col(layer[2:0], 5'(column / 2))) == column) begin
         if (seen == slot) begin
-          found = {layer[2:0], CODE_SHIFT[layer][column/2]};
+          found = {layer[2:0], code_shift(layer[2:0], 5'(column / 2))};
         end
         seen++;
       end
@@ -48,13 +48,13 @@ module rrg_syndrome
     order = '0;
     step = 0;
     for (int layer = 0; layer < 8; layer++) begin
-      if (CODE_COL[layer][31] != 6'd63) begin
+      if (code_col(layer[2:0], 5'd31) != 6'd63) begin
         order[3*step +: 3] = layer[2:0];
         step++;
       end
     end
     for (int layer = 0; layer < 8; layer++) begin
-      if (CODE_COL[layer][31] == 6'd63) begin
+      if (code_col(layer[2:0], 5'd31) == 6'd63) begin
         order[3*step +: 3] = layer[2:0];
         step++;
       end
