@@ -229,9 +229,34 @@ def case_tblwrite(code, rng):
             for table in (DEFAULT, ADAPTED)]
 
 
+# Settings at the edges of their ranges: an iteration limit of 0, which
+# runs one iteration and must leave a page that needs more uncorrected, and
+# a falling offset sweep whose least weight is inside the page.
+def case_corners(code, rng):
+    def one_short(record):
+        index = grader.soft_index(record["reads_bits"])
+        full = code.decode(grader.channel_llr(index, record["table"]), 10, True, False,
+                           record["offset"])
+        return record["result"]["iterations"] == 1 and not record["result"]["ok"] and full["ok"]
+
+    def inside(record):
+        fit = record["fit"]
+        least = record["weights"].index(min(record["weights"]))
+        return (record["result"]["ok"] and not fit["edge"]
+                and fit["threshold"] != 4 * grader.read_offsets(
+                    record["base"], record["step"], record["reads"])[least])
+
+    return [
+        draw_page(code, rng, settings(reads=1, base=0xFA, step=8, sigma=0.31, iter_max=0,
+                                      table=FEW_READ_TABLES[1]), one_short),
+        draw_page(code, rng, settings(reads=5, base=0x10, step=0xF8, sigma=0.38,
+                                      table=FEW_READ_TABLES[5]), inside),
+    ]
+
+
 CASE_LIST = (("basic", case_basic), ("early", case_early), ("fewreads", case_fewreads),
              ("shifts", case_shifts), ("virus", case_virus), ("refresh", case_refresh),
-             ("tblwrite", case_tblwrite))
+             ("tblwrite", case_tblwrite), ("corners", case_corners))
 
 
 def main():

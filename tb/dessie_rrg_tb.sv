@@ -13,6 +13,7 @@ module dessie_rrg_tb;
 
   // CLOCKS
   localparam real CFG_HALF_NS = 5.01;   // 10.02 ns, so that the two clocks drift through every phase
+  localparam real CFG_START_NS = 3.3;
 
   real  period_ns;
   logic clk;
@@ -31,7 +32,7 @@ module dessie_rrg_tb;
 
   initial begin
     cfg_clk = 1'b0;
-    #3.3;
+    #(CFG_START_NS);
     forever begin
       #(CFG_HALF_NS);
       cfg_clk = ~cfg_clk;
@@ -173,8 +174,11 @@ module dessie_rrg_tb;
     return 2'(int'(select_of(record)) + n * table_turn);
   endfunction
 
+  // A read count of 0 counts as 1, and the 1-read pages of some runs are set up that way
+  logic zero_reads;
+
   function automatic logic [31:0] cfg_value(int n, int record, logic [2:0] reads);
-    return {26'd0, refresh_of(record), slot_of(n, record), reads};
+    return {26'd0, refresh_of(record), slot_of(n, record), (zero_reads && reads == 3'd1) ? 3'd0 : reads};
   endfunction
 
   function automatic logic [31:0] ofs_value(int record);
@@ -1121,10 +1125,87 @@ module dessie_rrg_tb;
     reset_checks();
   endtask
 
+  // Edges from the release of rst_n to every chN_in_ready high
+  task automatic release_to_ready(output int edges);
+    logic all_ready;
+    core_reset(20);
+    edges = 0;
+    do begin
+      @(posedge clk);
+      #0.1;
+      edges++;
+      all_ready = 1'b1;
+      for (int n = 0; n < CHANNELS; n++) begin
+        all_ready &= ch_in_ready[n];
+      end
+    end while (!all_ready && edges < 20);
+  endtask
+
+  // cfg_clk edges from the release of cfg_rst_n to the acknowledge of a read raised at the next
+  // edge. Every release comes 1.3 ns after a cfg_clk edge whose number is a multiple of 125,
+  // because 125 cfg_clk cycles are exactly 1,002 clk cycles, so the clk side of the access takes
+  // the same time on each.
+  task automatic release_to_ack(output int edges);
+    longint number;
+    reg_lock();
+    do begin
+      @(posedge cfg_clk);
+      number = longint'(($realtime - CFG_START_NS - CFG_HALF_NS) / (2.0 * CFG_HALF_NS) + 0.5);
+    end while (number % 125 != 0);
+    #1.3;
+    cfg_rst_n = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    #1.3;
+    cfg_rst_n = 1'b1;
+
+    @(posedge cfg_clk);
+    reg_req <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr <= DEC;
+    reg_wdata <= '0;
+    edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      edges++;
+    end while (!reg_ack && edges < 20);
+    reads_checked++;
+    if (reg_rdata != DEC_RESET) begin
+      fail($sformatf("DEC reads %08h in the first access after a register-port reset", reg_rdata));
+    end
+    reg_req <= 1'b0;
+    while (reg_ack) begin
+      @(posedge cfg_clk);
+    end
+    reg_unlock();
+  endtask
+
+  // Test mode takes both synchronizers out of the reset paths, which saves their two edges
+  task automatic check_reset_bypass();
+    int ready_edges [2];
+    int ack_edges [2];
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = mode == 1;
+      release_to_ready(ready_edges[mode]);
+      release_to_ack(ack_edges[mode]);
+    end
+    test_mode = 1'b0;
+    $display("rst_n release to every chN_in_ready: %0d clk edges, %0d in test mode",
+             ready_edges[0], ready_edges[1]);
+    $display("cfg_rst_n release to the first reg_ack: %0d cfg_clk edges, %0d in test mode",
+             ack_edges[0], ack_edges[1]);
+    if (ready_edges[1] != ready_edges[0] - 2) begin
+      fail("test mode does not take the core reset synchronizer out of the channel resets");
+    end
+    if (ack_edges[1] != ack_edges[0] - 2) begin
+      fail("test mode does not take the register-port reset synchronizer out");
+    end
+  endtask
+
   task automatic run_reset_core();
     load_vectors("basic");
     gap_percent = 5;
     tready_mode = TREADY_RANDOM;
+    check_reset_bypass();
 
     // Mid-stream, a read in flight
     busy_with_channel3_parked();
@@ -1287,6 +1368,11 @@ module dessie_rrg_tb;
       if (value[31:24] != 8'd2 || value[5:0] != {limit_of(n + 8), ok_of(n + 8), iterations_of(n + 8)}) begin
         fail($sformatf("ch%0d CH_STAT %08h after two forced codewords", n, value));
       end
+
+      // Steps 3 to 4 and 7 to 0 share only pair 1, so every iteration turns around in 8 once
+      if (value[9:6] != 4'd8) begin
+        fail($sformatf("ch%0d worst turnaround %0d cycles, expected 8", n, value[9:6]));
+      end
     end
     $display("FIGURE iteration_cycles %0d", iteration_cycles);
     $display("FIGURE turnaround_cycles %0d", turnaround);
@@ -1311,10 +1397,14 @@ module dessie_rrg_tb;
   task automatic run_early();
     logic [31:0] setting;
     int phase [$];
+    int early_records;
+    int start;
+    logic [CHANNELS-1:0] mask;
     logic [RECORDS_MAX-1:0] done;
     load_vectors("early");
+    early_records = records;
+    append_vectors("corners");
     tready_mode = TREADY_RANDOM;
-    checked = 8'h21;
     done = '0;
 
     // One session for each decoder setting, since DEC is shared by the channels
@@ -1328,10 +1418,24 @@ module dessie_rrg_tb;
           end
         end
         reg_write_to(DEC, setting);
+
+        // A setting of the corner records alone runs on two channels with the stream checks
+        // only, to keep the run short
+        mask = phase[0] < early_records ? 8'hff : 8'h21;
+        checked = phase[0] < early_records ? 8'h21 : 8'h00;
         for (int n = 0; n < CHANNELS; n++) begin
-          lists[n].push_back(phase[n % phase.size()]);
+          if (mask[n]) begin
+            lists[n].push_back(phase[n % phase.size()]);
+
+            // Every fit of a falling offset sweep is read back
+            if (step_of(lists[n][0])[7]) begin
+              checked[n] = 1'b1;
+            end
+          end
         end
+        start = int'(cycle);
         run_session(20000);
+        $display("DEC %08h: %0d cycles", setting, int'(cycle) - start);
         phase.delete();
       end
     end
@@ -1352,6 +1456,11 @@ module dessie_rrg_tb;
       end
     end
     $display("memory BIST done after %0d cycles", waited);
+
+    // Ten accesses to each of 256 words, one a cycle
+    if (waited < 10 * 256) begin
+      fail($sformatf("mbist_done after %0d cycles, fewer than March C- needs", waited));
+    end
     wait_clk(100);
     if (!mbist_done) begin
       fail("mbist_done fell while mbist_en was high");
@@ -1408,6 +1517,7 @@ module dessie_rrg_tb;
     write_prev = 1'b0;
     iteration_bound = 8 * rrg_pkg::LAYER_PERIOD;
     table_turn = 0;
+    zero_reads = 1'b0;
     for (int n = 0; n < CHANNELS; n++) begin
       page_serial[n] = 0;
       plan[n].delete();
@@ -1448,6 +1558,7 @@ module dessie_rrg_tb;
         // keeps the decode of the cut page short
         short_page[1] = 2;
         short_reads[1] = 3'd3;
+        zero_reads = 1'b1;
         reg_write_to(DEC, {dec_value(0)[31:4], 4'd4});
         run_session(30000);
       end

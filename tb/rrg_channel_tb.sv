@@ -164,6 +164,7 @@ module rrg_channel_tb;
   int         seq_serial;
   int         seq_next_read;
   logic       seq_enable;
+  logic       zero_reads;
   logic       disturb_reads;
   logic       reads_disturbed;
   int         disturb_request;
@@ -223,7 +224,7 @@ module rrg_channel_tb;
   endfunction
 
   function automatic logic drained();
-    return pages_todo.size() == 0 && seq_state == SEQ_IDLE && !page_open && !phy_busy
+    return pages_todo.size() == 0 && arm_record < 0 && seq_state == SEQ_IDLE && !page_open && !phy_busy
            && sw_expect.size() == 0 && dec_expect.size() == 0 && bin_expect.size() == 0;
   endfunction
 
@@ -498,8 +499,9 @@ module rrg_channel_tb;
 
   // PAGE SEQUENCER
 
+  // A read count of 0 counts as 1, and the 1-read pages of some runs are set up that way
   task automatic apply_settings(int record);
-    sp_cfg_reads <= reads_of(record);
+    sp_cfg_reads <= (zero_reads && reads_of(record) == 3'd1) ? 3'd0 : reads_of(record);
     sp_cfg_iter_max <= iter_max_of(record);
     sp_cfg_early_term <= early_term_of(record);
     sp_cfg_force <= force_of(record);
@@ -678,18 +680,26 @@ module rrg_channel_tb;
   end
 
   // STIMULUS
+  // rst_n moves just after an edge. Verilator makes a nonblocking assignment in this task
+  // blocking, and at the edge itself the change would race the flops that take the pin, the
+  // output's port registers on their gated clock among them.
   task automatic reset_for(int cycles, int record);
     @(posedge clk);
-    rst_n <= 1'b0;
-    phy_flush <= 1'b1;
+    #0.1;
+    rst_n = 1'b0;
+    phy_flush = 1'b1;
     arm_record = record;
     plan[0].delete();
     pages_todo.delete();
     @(posedge clk);
     phy_flush <= 1'b0;
     repeat (cycles - 1) @(posedge clk);
-    rst_n <= 1'b1;
-    park_edge = sp_cfg_park ? int'(cycle) + 1 : -1;
+    #0.1;
+    rst_n = 1'b1;
+
+    // A park request held through the reset is taken by its port register in the first cycle
+    // after reset, as if it rose then
+    park_edge = sp_cfg_park ? int'(cycle) + 2 : -1;
   endtask
 
   task automatic run_pages(int first, int count);
@@ -806,6 +816,12 @@ module rrg_channel_tb;
     reset_for(3, 2);
     wait_drained(pages_bound(1, 10));
 
+    // Reset of one cycle in the middle of the output
+    run_pages(0, 1);
+    wait_first_word(40);
+    reset_for(1, 1);
+    wait_drained(pages_bound(1, 10));
+
     // Reset with the channel parked
     set_park(1'b1);
     wait_parked(1'b1, 200);
@@ -885,6 +901,11 @@ module rrg_channel_tb;
       end
     end
     $display("memory BIST done after %0d cycles", waited);
+
+    // Ten accesses to each of 256 words, one a cycle
+    if (waited < 10 * 256) begin
+      fail($sformatf("mbist_done after %0d cycles, fewer than March C- needs", waited));
+    end
     repeat (100) begin
       @(posedge clk);
       if (!mbist_done) begin
@@ -928,6 +949,7 @@ module rrg_channel_tb;
     seq_state = SEQ_IDLE;
     seq_serial = 0;
     seq_enable = 1'b1;
+    zero_reads = 1'b0;
     disturb_reads = 1'b0;
     disturb_request = 0;
     disturb_left = 0;
@@ -981,10 +1003,12 @@ module rrg_channel_tb;
         wait_drained(pages_bound(4, 10));
       end
       "early": begin
+        // Then an iteration limit of 0 and a falling offset sweep
         load_vectors("early");
+        append_vectors("corners");
         ready_mode = READY_RANDOM;
-        run_pages(0, 4);
-        wait_drained(pages_bound(4, 10));
+        run_pages(0, records);
+        wait_drained(pages_bound(records, 10));
       end
       "shifts": begin
         load_vectors("shifts");
@@ -996,6 +1020,7 @@ module rrg_channel_tb;
         load_vectors("fewreads");
         gap_percent = 25;
         disturb_reads = 1'b1;
+        zero_reads = 1'b1;
         ready_mode = READY_RANDOM;
         run_pages(0, 4);
         wait_drained(pages_bound(4, 10));
@@ -1025,8 +1050,9 @@ module rrg_channel_tb;
     endcase
 
     repeat (20) @(posedge clk);
-    if (reset_acted && codewords_out > 0 && turnaround_seen == 0) begin
-      fail("sp_stat_turnaround still 0 after a decode");
+    // Steps 3 to 4 and 7 to 0 share only pair 1, so every iteration turns around in 8 once
+    if (reset_acted && codewords_out > 0 && turnaround_seen != 8) begin
+      fail($sformatf("worst sp_stat_turnaround %0d cycles after a decode, expected 8", turnaround_seen));
     end
     $display("%0d codewords, %0d weight reports and %0d bin reports checked", codewords_out,
              weights_checked, bins_checked);
