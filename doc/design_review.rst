@@ -7,7 +7,8 @@ budgets across levels and corners, the clock and supply plans, and the
 design's own hazards. Each row below is a fault that a case shows, with the
 fix and the test or run that covers it. Rows R1 to R16 come from the review
 before design work, rows S1 to S5 from a second pass over the revised plan,
-and rows T1 to T8 came up while the specification was written.
+rows T1 to T8 came up while the specification was written, and T9 in the
+first full pass.
 
 A finding is serious when its case loses or corrupts data, hangs a port or
 misses a target, and minor otherwise. Bench runs are named by their
@@ -340,3 +341,16 @@ for the top.
        inverted. The posterior memory keeps its width.
      - Model tests (every case file decoded again), ``rrg_channel_tb`` virus
        and basic against the regenerated vectors
+   * - T9
+     - A park request held through a core reset lets two beats in.
+     - With ``sp_cfg_park`` high while ``rst_n`` rises, ``ch_in_ready`` is
+       high in the two cycles after the reset ends, because the ready
+       register resets to 1 and the park register is still leaving reset.
+       A PHY that streams unasked could deliver two beats to a channel that
+       is meant to be parked.
+     - Minor
+     - Not fixed at the RTL freeze. At the top the page sequencer starts no
+       page on a parked channel, so the PHY is never asked for data there.
+       The fix is to reset the ready register to 0.
+     - Seen in ``rrg_channel_tb`` reset, which allows for the two cycles; no
+       run asserts the fix yet

@@ -40,86 +40,220 @@ define stage
 endef
 
 .PHONY: synth-ch floorplan-ch macros-ch pins-ch pdn-ch scan-ch global-place-ch place-ch views-ch \
+  cts-ch cts-repair-ch global-route-ch route-ch final-ch views-cts-ch \
   synth-top floorplan-top pins-top pdn-top scan-top global-place-top place-top ir-trial \
+  cts-top cts-repair-top global-route-top route-top final-top views-top \
   check-floorplan early-ch early-top ci-flow clean-flow picture-ch picture-top
+
+
+# CONTENT STAMPS
+# A stage reruns when the content of its sources changes, not their dates,
+# so a new checkout reuses a build folder that is still current. Each stamp
+# is rewritten only when the checksums differ.
+STAMPS = $(FLOW_BUILD)/stamps
+COMMON_TCL = flow/common/open.tcl flow/common/reports.tcl
+relative = $(patsubst $(PROJECT_ROOT)/%,%,$(1))
+
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@cd $(PROJECT_ROOT) && sha256sum $(call relative,$(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+CH_TCL = $(COMMON_TCL) flow/$(CH)/settings.tcl
+TOP_TCL = $(COMMON_TCL) flow/$(TOP)/settings.tcl
+$(eval $(call content_stamp,ch_synth,$(CH_RTL) flow/$(CH)/config.mk))
+$(eval $(call content_stamp,ch_floorplan,$(CH_TCL) flow/$(CH)/floorplan.tcl))
+$(eval $(call content_stamp,ch_macros,$(CH_TCL) flow/$(CH)/macros.tcl))
+$(eval $(call content_stamp,ch_pins,$(CH_TCL) flow/$(CH)/pins.tcl))
+$(eval $(call content_stamp,ch_pdn,$(CH_TCL) flow/$(CH)/pdn.tcl))
+$(eval $(call content_stamp,ch_scan,$(CH_TCL) flow/common/scan.tcl flow/common/chains.tcl))
+$(eval $(call content_stamp,ch_global_place,$(CH_TCL) flow/common/global_place.tcl flow/common/chains.tcl constraints/$(CH).sdc))
+$(eval $(call content_stamp,ch_detail_place,$(CH_TCL) flow/common/detail_place.tcl))
+$(eval $(call content_stamp,ch_cts,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/cts.tcl flow/common/balance.tcl))
+$(eval $(call content_stamp,ch_cts_repair,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/cts_repair.tcl))
+$(eval $(call content_stamp,ch_global_route,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/global_route.tcl))
+$(eval $(call content_stamp,ch_detail_route,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/detail_route.tcl))
+$(eval $(call content_stamp,ch_final,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/final.tcl))
+$(eval $(call content_stamp,ch_views,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/views.tcl constraints/$(CH).sdc))
+$(eval $(call content_stamp,top_views,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/views.tcl constraints/$(TOP).sdc))
+$(eval $(call content_stamp,top_synth,$(TOP_RTL) flow/$(TOP)/config.mk))
+$(eval $(call content_stamp,top_floorplan,$(TOP_TCL) flow/$(TOP)/floorplan.tcl))
+$(eval $(call content_stamp,top_pins,$(TOP_TCL) flow/$(TOP)/pins.tcl))
+$(eval $(call content_stamp,top_pdn,$(TOP_TCL) flow/$(TOP)/pdn.tcl))
+$(eval $(call content_stamp,top_scan,$(TOP_TCL) flow/common/scan.tcl flow/common/chains.tcl))
+$(eval $(call content_stamp,top_global_place,$(TOP_TCL) flow/common/global_place.tcl flow/common/chains.tcl constraints/$(TOP).sdc))
+$(eval $(call content_stamp,top_detail_place,$(TOP_TCL) flow/common/detail_place.tcl))
+$(eval $(call content_stamp,top_cts,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/cts.tcl flow/common/balance.tcl))
+$(eval $(call content_stamp,top_cts_repair,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/cts_repair.tcl))
+$(eval $(call content_stamp,top_global_route,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/global_route.tcl))
+$(eval $(call content_stamp,top_detail_route,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/detail_route.tcl))
+$(eval $(call content_stamp,top_final,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/final.tcl))
 
 # PARTITION
 synth-ch: $(CH_NETLIST)
-$(CH_NETLIST): $(CH_RTL) $(PROJECT_ROOT)/flow/$(CH)/config.mk
+$(CH_NETLIST): $(STAMPS)/ch_synth.sha
 	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(CH)/config.mk RRG_BUILD=$(CH_BUILD) synth
 	touch $@
 
 floorplan-ch: $(CH_BUILD)/2_floorplan.odb
-$(CH_BUILD)/2_floorplan.odb: $(CH_NETLIST) $(PROJECT_ROOT)/flow/$(CH)/floorplan.tcl $(PROJECT_ROOT)/flow/$(CH)/settings.tcl
+$(CH_BUILD)/2_floorplan.odb: $(CH_NETLIST) $(STAMPS)/ch_floorplan.sha
 	$(call stage,$(CH),$(CH_BUILD),flow/$(CH)/floorplan.tcl,2_floorplan)
 
 macros-ch: $(CH_BUILD)/3_macros.odb
-$(CH_BUILD)/3_macros.odb: $(CH_BUILD)/2_floorplan.odb $(PROJECT_ROOT)/flow/$(CH)/macros.tcl
+$(CH_BUILD)/3_macros.odb: $(CH_BUILD)/2_floorplan.odb $(STAMPS)/ch_macros.sha
 	$(call stage,$(CH),$(CH_BUILD),flow/$(CH)/macros.tcl,3_macros)
 
 pins-ch: $(CH_BUILD)/4_pins.odb
-$(CH_BUILD)/4_pins.odb: $(CH_BUILD)/3_macros.odb $(PROJECT_ROOT)/flow/$(CH)/pins.tcl
+$(CH_BUILD)/4_pins.odb: $(CH_BUILD)/3_macros.odb $(STAMPS)/ch_pins.sha
 	$(call stage,$(CH),$(CH_BUILD),flow/$(CH)/pins.tcl,4_pins)
 
 pdn-ch: $(CH_BUILD)/5_pdn.odb
-$(CH_BUILD)/5_pdn.odb: $(CH_BUILD)/4_pins.odb $(PROJECT_ROOT)/flow/$(CH)/pdn.tcl
+$(CH_BUILD)/5_pdn.odb: $(CH_BUILD)/4_pins.odb $(STAMPS)/ch_pdn.sha
 	$(call stage,$(CH),$(CH_BUILD),flow/$(CH)/pdn.tcl,5_pdn)
 
 scan-ch: $(CH_BUILD)/6_scan.odb
-$(CH_BUILD)/6_scan.odb: $(CH_BUILD)/5_pdn.odb $(PROJECT_ROOT)/flow/common/scan.tcl $(PROJECT_ROOT)/flow/common/chains.tcl
+$(CH_BUILD)/6_scan.odb: $(CH_BUILD)/5_pdn.odb $(STAMPS)/ch_scan.sha
 	$(call stage,$(CH),$(CH_BUILD),flow/common/scan.tcl,6_scan)
 
 global-place-ch: $(CH_BUILD)/7_global_place.odb
-$(CH_BUILD)/7_global_place.odb: $(CH_BUILD)/6_scan.odb $(PROJECT_ROOT)/flow/common/global_place.tcl $(PROJECT_ROOT)/constraints/$(CH).sdc
+$(CH_BUILD)/7_global_place.odb: $(CH_BUILD)/6_scan.odb $(STAMPS)/ch_global_place.sha
 	$(call stage,$(CH),$(CH_BUILD),flow/common/global_place.tcl,7_global_place)
 	$(call no_unmatched,$(CH_BUILD)/logs/7_global_place.log)
 
 place-ch: $(CH_BUILD)/8_detail_place.odb
-$(CH_BUILD)/8_detail_place.odb: $(CH_BUILD)/7_global_place.odb $(PROJECT_ROOT)/flow/common/detail_place.tcl
+$(CH_BUILD)/8_detail_place.odb: $(CH_BUILD)/7_global_place.odb $(STAMPS)/ch_detail_place.sha
 	$(call stage,$(CH),$(CH_BUILD),flow/common/detail_place.tcl,8_detail_place)
 
-# Views of the newest partition database, one corner a session.
-CH_VIEW_SOURCE ?= $(CH_BUILD)/8_detail_place.odb
+cts-ch: $(CH_BUILD)/9_cts.odb
+$(CH_BUILD)/9_cts.odb: $(CH_BUILD)/8_detail_place.odb $(STAMPS)/ch_cts.sha
+	$(call stage,$(CH),$(CH_BUILD),flow/common/cts.tcl,9_cts)
+
+cts-repair-ch: $(CH_BUILD)/10_cts_repair.odb
+$(CH_BUILD)/10_cts_repair.odb: $(CH_BUILD)/9_cts.odb $(STAMPS)/ch_cts_repair.sha
+	$(call stage,$(CH),$(CH_BUILD),flow/common/cts_repair.tcl,10_cts_repair)
+
+global-route-ch: $(CH_BUILD)/11_global_route.odb
+$(CH_BUILD)/11_global_route.odb: $(CH_BUILD)/10_cts_repair.odb $(STAMPS)/ch_global_route.sha
+	$(call stage,$(CH),$(CH_BUILD),flow/common/global_route.tcl,11_global_route)
+
+route-ch: $(CH_BUILD)/12_detail_route.odb
+$(CH_BUILD)/12_detail_route.odb: $(CH_BUILD)/11_global_route.odb $(STAMPS)/ch_detail_route.sha
+	$(call stage,$(CH),$(CH_BUILD),flow/common/detail_route.tcl,12_detail_route)
+
+final-ch: $(CH_BUILD)/final.gds
+$(CH_BUILD)/13_final.odb: $(CH_BUILD)/12_detail_route.odb $(STAMPS)/ch_final.sha
+	$(call stage,$(CH),$(CH_BUILD),flow/common/final.tcl,13_final)
+$(CH_BUILD)/final.gds: $(CH_BUILD)/13_final.odb
+	$(call gds,$(CH_BUILD),$(CH),$(MACRO_LEFS),)
+
+# VIEWS
+# One corner a session. The top is built with the views of the clock tree
+# stage, so that it can start before the partition is routed; the final
+# views, from the routed database, are the hand-off views and time the top
+# in sign-off.
+CH_CTS_VIEWS = $(CH_BUILD)/views_cts
+views-cts-ch: $(CH_CTS_VIEWS)/$(CH).lef
+$(CH_CTS_VIEWS)/$(CH).lef: $(CH_BUILD)/9_cts.odb $(STAMPS)/ch_views.sha
+	$(call stage,$(CH),$(CH_BUILD),flow/common/views.tcl,views_cts_slow,VIEW_STAGE=cts VIEW_CORNER=SS VIEW_SOURCE=$<)
+	$(call stage,$(CH),$(CH_BUILD),flow/common/views.tcl,views_cts_fast,VIEW_STAGE=cts VIEW_CORNER=FF VIEW_SOURCE=$<)
+
 views-ch: $(CH_VIEWS)/$(CH).lef
-$(CH_VIEWS)/$(CH).lef: $(CH_VIEW_SOURCE) $(PROJECT_ROOT)/flow/$(CH)/views.tcl $(PROJECT_ROOT)/constraints/$(CH).sdc
-	$(call stage,$(CH),$(CH_BUILD),flow/$(CH)/views.tcl,9_views_slow,VIEW_CORNER=SS VIEW_SOURCE=$(CH_VIEW_SOURCE))
-	$(call stage,$(CH),$(CH_BUILD),flow/$(CH)/views.tcl,9_views_fast,VIEW_CORNER=FF VIEW_SOURCE=$(CH_VIEW_SOURCE))
+$(CH_VIEWS)/$(CH).lef: $(CH_BUILD)/13_final.odb $(CH_BUILD)/final.gds $(CH_CTS_VIEWS)/$(CH).lef $(STAMPS)/ch_views.sha
+	$(call stage,$(CH),$(CH_BUILD),flow/common/views.tcl,views_slow,VIEW_STAGE=final VIEW_CORNER=SS VIEW_SOURCE=$<)
+	$(call stage,$(CH),$(CH_BUILD),flow/common/views.tcl,views_typical,VIEW_STAGE=final VIEW_CORNER=TT VIEW_SOURCE=$<)
+	$(call stage,$(CH),$(CH_BUILD),flow/common/views.tcl,views_fast,VIEW_STAGE=final VIEW_CORNER=FF VIEW_SOURCE=$<)
+
+# GDS
+# KLayout merges the routed DEF with the cells' layouts. Its technology file
+# finds the LEFs from the DEF's folder, so both sit in the build folder. The
+# fakeram macros have no layout and stay empty cells.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS = $(foreach macro,fakeram7_128x64 fakeregfile_128x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+PYTHON_EXE ?= python3
+
+# Build folder, design, more LEFs, more GDS.
+define gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(3) --reference-dir $(1) > $(1)/logs/klayout_tech.log 2>&1
+	cd $(1) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=$(1)/final.def \
+	  -rd in_files="$(CELL_GDS) $(4)" -rd seal_file="" -rd out_file=$(1)/final.gds.tmp \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(1)/logs/gds.log; exit 1; }
+	mv $(1)/final.gds.tmp $(1)/final.gds
+endef
 
 # TOP
 # The netlist alone, so that the early check needs no view of the partition.
 synth-top: $(TOP_NETLIST)
-$(TOP_NETLIST): $(TOP_RTL) $(PROJECT_ROOT)/flow/$(TOP)/config.mk
+$(TOP_NETLIST): $(STAMPS)/top_synth.sha
 	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(TOP)/config.mk RRG_BUILD=$(TOP_BUILD) PARTITION_VIEWS=$(CH_VIEWS) $@
 	touch $@
 
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(CH_VIEWS)/$(CH).lef $(PROJECT_ROOT)/flow/$(TOP)/floorplan.tcl $(PROJECT_ROOT)/flow/$(TOP)/settings.tcl
-	$(call stage,$(TOP),$(TOP_BUILD),flow/$(TOP)/floorplan.tcl,2_floorplan)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(CH_CTS_VIEWS)/$(CH).lef $(STAMPS)/top_floorplan.sha
+	$(call stage,$(TOP),$(TOP_BUILD),flow/$(TOP)/floorplan.tcl,2_floorplan,PARTITION_VIEWS=$(CH_CTS_VIEWS))
 
 pins-top: $(TOP_BUILD)/4_pins.odb
-$(TOP_BUILD)/4_pins.odb: $(TOP_BUILD)/2_floorplan.odb $(PROJECT_ROOT)/flow/$(TOP)/pins.tcl
-	$(call stage,$(TOP),$(TOP_BUILD),flow/$(TOP)/pins.tcl,4_pins)
+$(TOP_BUILD)/4_pins.odb: $(TOP_BUILD)/2_floorplan.odb $(STAMPS)/top_pins.sha
+	$(call stage,$(TOP),$(TOP_BUILD),flow/$(TOP)/pins.tcl,4_pins,PARTITION_VIEWS=$(CH_CTS_VIEWS))
 
 pdn-top: $(TOP_BUILD)/5_pdn.odb
-$(TOP_BUILD)/5_pdn.odb: $(TOP_BUILD)/4_pins.odb $(PROJECT_ROOT)/flow/$(TOP)/pdn.tcl
-	$(call stage,$(TOP),$(TOP_BUILD),flow/$(TOP)/pdn.tcl,5_pdn)
+$(TOP_BUILD)/5_pdn.odb: $(TOP_BUILD)/4_pins.odb $(STAMPS)/top_pdn.sha
+	$(call stage,$(TOP),$(TOP_BUILD),flow/$(TOP)/pdn.tcl,5_pdn,PARTITION_VIEWS=$(CH_CTS_VIEWS))
 
 ir-trial: $(TOP_BUILD)/5_pdn.odb
-	$(call stage,$(TOP),$(TOP_BUILD),flow/$(TOP)/ir_trial.tcl,ir_trial)
+	$(call stage,$(TOP),$(TOP_BUILD),flow/$(TOP)/ir_trial.tcl,ir_trial,PARTITION_VIEWS=$(CH_CTS_VIEWS))
 	cat $(TOP_BUILD)/ir_trial/ir_trial.txt
 
 scan-top: $(TOP_BUILD)/6_scan.odb
-$(TOP_BUILD)/6_scan.odb: $(TOP_BUILD)/5_pdn.odb $(PROJECT_ROOT)/flow/common/scan.tcl $(PROJECT_ROOT)/flow/common/chains.tcl
-	$(call stage,$(TOP),$(TOP_BUILD),flow/common/scan.tcl,6_scan)
+$(TOP_BUILD)/6_scan.odb: $(TOP_BUILD)/5_pdn.odb $(STAMPS)/top_scan.sha
+	$(call stage,$(TOP),$(TOP_BUILD),flow/common/scan.tcl,6_scan,PARTITION_VIEWS=$(CH_CTS_VIEWS))
 
 global-place-top: $(TOP_BUILD)/7_global_place.odb
-$(TOP_BUILD)/7_global_place.odb: $(TOP_BUILD)/6_scan.odb $(PROJECT_ROOT)/flow/common/global_place.tcl $(PROJECT_ROOT)/constraints/$(TOP).sdc
-	$(call stage,$(TOP),$(TOP_BUILD),flow/common/global_place.tcl,7_global_place)
+$(TOP_BUILD)/7_global_place.odb: $(TOP_BUILD)/6_scan.odb $(STAMPS)/top_global_place.sha
+	$(call stage,$(TOP),$(TOP_BUILD),flow/common/global_place.tcl,7_global_place,PARTITION_VIEWS=$(CH_CTS_VIEWS))
 	$(call no_unmatched,$(TOP_BUILD)/logs/7_global_place.log)
 
 place-top: $(TOP_BUILD)/8_detail_place.odb
-$(TOP_BUILD)/8_detail_place.odb: $(TOP_BUILD)/7_global_place.odb $(PROJECT_ROOT)/flow/common/detail_place.tcl
-	$(call stage,$(TOP),$(TOP_BUILD),flow/common/detail_place.tcl,8_detail_place)
+$(TOP_BUILD)/8_detail_place.odb: $(TOP_BUILD)/7_global_place.odb $(STAMPS)/top_detail_place.sha
+	$(call stage,$(TOP),$(TOP_BUILD),flow/common/detail_place.tcl,8_detail_place,PARTITION_VIEWS=$(CH_CTS_VIEWS))
+
+cts-top: $(TOP_BUILD)/9_cts.odb
+$(TOP_BUILD)/9_cts.odb: $(TOP_BUILD)/8_detail_place.odb $(CH_CTS_VIEWS)/$(CH).lef $(STAMPS)/top_cts.sha
+	$(call stage,$(TOP),$(TOP_BUILD),flow/common/cts.tcl,9_cts,PARTITION_VIEWS=$(CH_CTS_VIEWS))
+
+cts-repair-top: $(TOP_BUILD)/10_cts_repair.odb
+$(TOP_BUILD)/10_cts_repair.odb: $(TOP_BUILD)/9_cts.odb $(STAMPS)/top_cts_repair.sha
+	$(call stage,$(TOP),$(TOP_BUILD),flow/common/cts_repair.tcl,10_cts_repair,PARTITION_VIEWS=$(CH_CTS_VIEWS))
+
+global-route-top: $(TOP_BUILD)/11_global_route.odb
+$(TOP_BUILD)/11_global_route.odb: $(TOP_BUILD)/10_cts_repair.odb $(STAMPS)/top_global_route.sha
+	$(call stage,$(TOP),$(TOP_BUILD),flow/common/global_route.tcl,11_global_route,PARTITION_VIEWS=$(CH_CTS_VIEWS))
+
+route-top: $(TOP_BUILD)/12_detail_route.odb
+$(TOP_BUILD)/12_detail_route.odb: $(TOP_BUILD)/11_global_route.odb $(STAMPS)/top_detail_route.sha
+	$(call stage,$(TOP),$(TOP_BUILD),flow/common/detail_route.tcl,12_detail_route,PARTITION_VIEWS=$(CH_CTS_VIEWS))
+
+final-top: $(TOP_BUILD)/final.gds
+$(TOP_BUILD)/13_final.odb: $(TOP_BUILD)/12_detail_route.odb $(STAMPS)/top_final.sha
+	$(call stage,$(TOP),$(TOP_BUILD),flow/common/final.tcl,13_final,PARTITION_VIEWS=$(CH_CTS_VIEWS))
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/13_final.odb $(CH_BUILD)/final.gds
+	$(call gds,$(TOP_BUILD),$(TOP),$(MACRO_LEFS) $(CH_VIEWS)/$(CH).lef,$(CH_BUILD)/final.gds)
+
+TOP_VIEWS = $(TOP_BUILD)/views
+views-top: $(TOP_VIEWS)/$(TOP).lef
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_BUILD)/13_final.odb $(TOP_BUILD)/final.gds $(STAMPS)/top_views.sha
+	$(call stage,$(TOP),$(TOP_BUILD),flow/common/views.tcl,views_slow,VIEW_STAGE=final VIEW_CORNER=SS VIEW_SOURCE=$<)
+	$(call stage,$(TOP),$(TOP_BUILD),flow/common/views.tcl,views_typical,VIEW_STAGE=final VIEW_CORNER=TT VIEW_SOURCE=$<)
+	$(call stage,$(TOP),$(TOP_BUILD),flow/common/views.tcl,views_fast,VIEW_STAGE=final VIEW_CORNER=FF VIEW_SOURCE=$<)
 
 # PICTURES
 # The GUI needs a display: xvfb-run gives it one.

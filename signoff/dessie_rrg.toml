@@ -1,8 +1,15 @@
-include = "signoff/dessie_rrg.limits.toml"
+include = ["signoff/dessie_rrg.limits.toml", "signoff/dessie_rrg.coverage.toml", "signoff/dessie_rrg.$partition.toml"]
 design = "designs/dessie_rrg.json"
 
-[[macro]]
-name = "rrg_channel"
+# The partition as RTL alone, for the checks that need no layout, or as
+# hardened with its views from build/rrg_channel/views (-D partition=hardened).
+[vars]
+partition = "rtl"
+
+[files]
+synth = "build/dessie_rrg/orfs/results/asap7/dessie_rrg/base/1_2_yosys.v"
+odb = "build/dessie_rrg/13_final.odb"
+gds = "build/dessie_rrg/final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -1,5 +1,10 @@
-include = "signoff/rrg_channel.limits.toml"
+include = ["signoff/rrg_channel.limits.toml", "signoff/rrg_channel.coverage.toml"]
 design = "designs/rrg_channel.json"
+
+[files]
+synth = "build/rrg_channel/orfs/results/asap7/rrg_channel/base/1_2_yosys.v"
+odb = "build/rrg_channel/13_final.odb"
+gds = "build/rrg_channel/final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -14,14 +14,29 @@ source $project_root/flow/$design/settings.tcl
 source $project_root/flow/common/reports.tcl
 
 # LIBRARIES
+# Stages that repair hold load SS and FF together as two corners.
 source $platform_dir/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*.lib*] 0]
-  }
+set corner_option {}
+if {[llength $lib_corner] > 1} {
+  define_corners {*}$lib_corner
 }
-foreach lib $extra_libs {
-  read_liberty $lib
+foreach corner $lib_corner {
+  if {[llength $lib_corner] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+    }
+  }
+  foreach lib $extra_libs {
+    read_liberty {*}$corner_option $lib
+  }
+  if {[info exists corner_libs]} {
+    foreach lib [dict get $corner_libs $corner] {
+      read_liberty {*}$corner_option $lib
+    }
+  }
 }
 
 # DESIGN
@@ -38,5 +53,16 @@ if {[info exists input_db]} {
   read_verilog $input_netlist
   link_design $design
 }
-read_sdc $project_root/constraints/$design.sdc
+
+# CONSTRAINTS
+# Once the tree is built, the SDC times the ports from the mean clock
+# arrival, so it is read after the parasitics can be estimated.
 source $platform_dir/setRC.tcl
+if {[info exists clock_tree_built] && $clock_tree_built} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+}
+read_sdc $project_root/constraints/$design.sdc
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}

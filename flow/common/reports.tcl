@@ -53,3 +53,19 @@ proc report_placed_timing {prefix} {
 
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $prefix.paths.txt
 }
+
+# Hold slack at each corner, and the clock tree's latency and skew.
+proc report_hold_slack {prefix} {
+  set report [open $prefix.hold.txt w]
+  foreach scene [sta::scenes] {
+    set path [lindex [find_timing_paths -path_delay min -scenes $scene] 0]
+    puts $report "hold WNS $scene  [format %.1f [get_property $path slack]] ps"
+  }
+  puts $report "hold TNS  [format %.1f [sta::total_negative_slack -min]] ps"
+  close $report
+}
+
+proc report_clock_tree {path} {
+  report_clock_skew -digits 1 > $path
+  report_clock_latency -digits 1 >> $path
+}

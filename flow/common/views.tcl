@@ -1,17 +1,48 @@
-# One corner a session: with both loaded, the fast view would get the slow
-# clock-to-output and hide hold at the top.
+# One corner a session: with several loaded, the fast view would get the
+# slow clock-to-output and hide hold at the top.
 set lib_corner $::env(VIEW_CORNER)
 set input_db $::env(VIEW_SOURCE)
+set view_stage $::env(VIEW_STAGE)
 set ::rrg_view 1
+set clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/common/open.tcl
-set view_dir $build_dir/views
+source $project_root/flow/$design/route_settings.tcl
+
+# The views of the clock tree stage let the top start before the partition
+# is routed.
+if {$view_stage eq "final"} {
+  set view_dir $build_dir/views
+  read_spef $build_dir/final.spef
+} else {
+  set view_dir $build_dir/views_cts
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 file mkdir $view_dir
 
-estimate_parasitics -placement
+set library_name [dict get {SS slow TT typical FF fast} $lib_corner]
+write_timing_model -library_name ${design}_$library_name -cell_name $design $view_dir/${design}_$library_name.lib
 
-if {$lib_corner eq "SS"} {
+# ABSTRACT AND HAND-OFF FILES
+# The top is floorplanned with the partition's abstract of the clock tree
+# stage, so the routed one must be the same.
+if {$lib_corner eq "SS" && $view_stage eq "cts"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  write_timing_model -library_name ${design}_slow -cell_name $design $view_dir/${design}_slow.lib
-} else {
-  write_timing_model -library_name ${design}_fast -cell_name $design $view_dir/${design}_fast.lib
+}
+if {$lib_corner eq "SS" && $view_stage eq "final"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  if {$early_abstract} {
+    set early [open $build_dir/views_cts/$design.lef]
+    set routed [open $view_dir/$design.lef]
+    set same [expr {[read $early] eq [read $routed]}]
+    close $early
+    close $routed
+    if {!$same} {
+      error "the routed abstract differs from the one that the top was floorplanned with"
+    }
+  }
+  write_verilog $view_dir/$design.v
+  write_sdc -no_timestamp $view_dir/$design.sdc
+  file copy -force $build_dir/final.spef $view_dir/$design.spef
+  file copy -force $build_dir/final.gds $view_dir/$design.gds
 }

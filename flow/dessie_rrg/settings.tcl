@@ -1,11 +1,9 @@
 set partition rrg_channel
 set partition_views $::env(PARTITION_VIEWS)
 set extra_lefs [list $partition_views/$partition.lef]
-if {$lib_corner eq "SS"} {
-  set extra_libs [list $partition_views/${partition}_slow.lib]
-} else {
-  set extra_libs [list $partition_views/${partition}_fast.lib]
-}
+set extra_libs {}
+dict set corner_libs SS [list $partition_views/${partition}_slow.lib]
+dict set corner_libs FF [list $partition_views/${partition}_fast.lib]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # FLOORPLAN

@@ -1,0 +1,27 @@
+set lib_corner {SS FF}
+set clock_tree_built 1
+set input_db $::env(BUILD_DIR)/9_cts.odb
+source $::env(PROJECT_ROOT)/flow/common/open.tcl
+source $project_root/flow/$design/route_settings.tcl
+set_dont_use [concat $dont_use_cells]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_tree $build_dir/reports/cts_tree.txt
+report_placed_timing $build_dir/reports/cts.before_repair
+report_hold_slack $build_dir/reports/cts.before_repair
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_placed_timing $build_dir/reports/cts
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/reports/cts.hold_paths.txt
+report_hold_slack $build_dir/reports/cts
+
+write_db $build_dir/10_cts_repair.odb

@@ -1,0 +1,24 @@
+set lib_corner {SS FF}
+set clock_tree_built 1
+set input_db $::env(BUILD_DIR)/11_global_route.odb
+source $::env(PROJECT_ROOT)/flow/common/open.tcl
+source $project_root/flow/$design/route_settings.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+
+# ROUTE
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/reports/maze.log \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -droute_end_iter $droute_end_iteration -drc_report_iter_step 5 -verbose 1
+
+# ANTENNAS
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $build_dir/reports/route_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -droute_end_iter $droute_end_iteration -verbose 1
+  incr rounds
+}
+check_antennas -report_file $build_dir/reports/antennas.rpt
+
+write_db $build_dir/12_detail_route.odb

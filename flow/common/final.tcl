@@ -1,0 +1,37 @@
+set lib_corner {SS FF}
+set clock_tree_built 1
+set input_db $::env(BUILD_DIR)/12_detail_route.odb
+source $::env(PROJECT_ROOT)/flow/common/open.tcl
+source $project_root/flow/$design/route_settings.tcl
+set block [ord::get_db_block]
+
+# FILL
+# Decap first, filler cells in the gaps that remain.
+filler_placement [list DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L]
+global_connect
+check_placement -verbose
+
+# The router's patches are lost in extraction, so the database is written
+# before it.
+write_db $build_dir/13_final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# PARASITICS
+# One set of extraction rules serves every corner on this kit.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner $lib_corner {
+  read_spef -corner $corner $build_dir/final.spef
+}
+
+# REPORTS
+report_placed_timing $build_dir/reports/final
+report_hold_slack $build_dir/reports/final
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/reports/final.hold_paths.txt
+report_clock_tree $build_dir/reports/final_tree.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/final.electrical.txt
+
+write_sdc -no_timestamp $build_dir/final.sdc

@@ -1,0 +1,40 @@
+set lib_corner {SS FF}
+set clock_tree_built 1
+set input_db $::env(BUILD_DIR)/10_cts_repair.odb
+source $::env(PROJECT_ROOT)/flow/common/open.tcl
+source $project_root/flow/$design/route_settings.tcl
+set_dont_use [concat $dont_use_cells]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_macro_extension 2
+
+# ROUTE
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_placed_timing $build_dir/reports/global_route.before_repair
+
+# REPAIR
+# Repairs on the routed estimate, each followed by legalization and an
+# incremental route of the nets that moved.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_placed_timing $build_dir/reports/global_route
+report_hold_slack $build_dir/reports/global_route
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/reports/global_route.hold_paths.txt
+write_db $build_dir/11_global_route.odb

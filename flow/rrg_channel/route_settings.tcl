@@ -1,0 +1,23 @@
+# CLOCK TREE
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_buffer_delay 25
+set macro_clock_lead 60
+set macro_clock_window 20
+set root_gate_at_pin 1
+set trim_delay_chains 1
+set clock_balance_window 10
+set setup_margin 0
+set hold_margin 10
+
+# ROUTING
+set clock_min_routing_layer M2
+set routing_adjustment 0.25
+set droute_end_iteration 64
+
+# VIEWS
+set early_abstract 1

@@ -1,0 +1,2 @@
+[[macro]]
+name = "rrg_channel"
