@@ -108,9 +108,10 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 # Both resets assert asynchronously: into the reset synchronizers, and through
 # them to chN_in_ready, m_axis_tvalid and reg_ack, which must fall with the pin.
 # Each path is bounded by one core period from the pin. The input delays
-# only anchor the pins to their domains; the bound replaces them.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
+# only anchor the pins to their domains; the bound replaces them. They take
+# no reference register, whose arrival the bound would otherwise count.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # A reset-gated output must fall within one core period of its reset pin.
 # The bound counts the port's output delay against it, so that is added back.

@@ -34,7 +34,7 @@ endef
 # One OpenROAD stage: design, build folder, script, log name, more environment.
 define stage
 	mkdir -p $(2)/logs
-	cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) DESIGN=$(1) BUILD_DIR=$(2) THREADS=$(THREADS) \
+	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(PROJECT_ROOT) DESIGN=$(1) BUILD_DIR=$(2) THREADS=$(THREADS) \
 	  SYNTH_NETLIST=$(if $(filter $(CH),$(1)),$(CH_NETLIST),$(TOP_NETLIST)) PARTITION_VIEWS=$(CH_VIEWS) $(5) \
 	  $(OPENROAD) -no_init -exit $(3) > $(2)/logs/$(4).log 2>&1 || { tail -20 $(2)/logs/$(4).log; exit 1; }
 endef
@@ -268,7 +268,7 @@ picture-top: $(TOP_BUILD)/8_detail_place.odb
 # CHECKS
 CHECK_DB ?= $(CH_BUILD)/7_global_place.odb
 check-floorplan: $(CHECK_DB)
-	cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) DESIGN=$(CH) CHECK_DB=$(CHECK_DB) \
+	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(PROJECT_ROOT) DESIGN=$(CH) CHECK_DB=$(CHECK_DB) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 early-ch: $(CH_BUILD)/7_global_place.odb

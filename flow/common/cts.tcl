@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 # TREE
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr $cts_ndr -repair_clock_nets
 
 # BALANCE
 # The tree builder balances the free branches against the gated ones

@@ -6,6 +6,9 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
+# The root's double-width rule leaves the 48 nm partition clock pins
+# without an access point (DRT-0073), so the top's tree has none.
+set cts_ndr none
 set macro_clock_pins {}
 set root_gate_at_pin 0
 set trim_delay_chains 0

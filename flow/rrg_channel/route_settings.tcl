@@ -3,6 +3,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
+set cts_ndr root_only
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_buffer_delay 25

@@ -1,0 +1,61 @@
+r08: top clock tree
+===================
+
+Run on the top's detailed placement (floorplan of r04, partition views of
+the clock tree stage of r07) with ``make cts-top cts-repair-top``, 4
+threads. The tree builder saw the eight partition clock pins as macro sinks
+with the views' clock tree path (565.8 ps at SS), together with the 513
+clock gates of the spine::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 521 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 3777 sinks.
+
+What came out
+-------------
+
+The tree reaches the partition pins at up to 686 ps and balances the
+spine's registers to those pins plus the partitions' own latency, with
+long delay chains. The spine's registers then spread from 744 to 1,503 ps::
+
+    744.1         network latency u_reg_file/g_channel[3].u_regs/g_table[0].g_entry[5].value[4]$_SDFF_PN1_/CLK
+           1503.2 network latency u_test_ctrl/any_fail$_DFF_P_/CLK
+    ---------------
+    744.1  1503.2 latency
+            759.1 skew
+
+Three kinds of miss follow from it.
+
+* The reset bounds. ``rst_n`` has its input delay at the mean register
+  arrival, and ``set_max_delay -ignore_clock_latency`` still counts that
+  reference register's arrival as the external delay, so every reset path
+  starts 1,442 ps late against its 1,250 ps bound (worst -1,076 ps to
+  ``u_out_arbiter/u_slice/u_skid_gate/u_icg/ENA``). The constraint is at
+  fault: a bound that counts from the pin must not take a reference
+  register. The SDC now anchors ``rst_n`` and ``cfg_rst_n`` to their
+  clocks without one. The database of this run was repaired against the
+  old SDC.
+* Clock gate enables. The gates sit near the top of their branches and
+  their enables come from registers clocked several hundred picoseconds
+  later (worst -7 ps after repair, -554 ps before).
+* Hold. Before repair 12,072 endpoints missed; repair added 15,655 hold
+  buffers and stopped with RSZ-0064, leaving -194 ns of TNS.
+
+=================== ================ ================
+Figure              Before repair    After repair
+=================== ================ ================
+Setup WNS           -1,349.0 ps      -1,076.4 ps
+Setup TNS           -51.3 ns         -33.1 ns
+Hold TNS            -462.7 ns        -194.0 ns
+Hold buffers        --               15,655
+Standard cells      48,032           67,587
+=================== ================ ================
+
+Next
+----
+
+The top needs a clock structure of its own rather than the tree builder's
+balance: a trunk along the spine that reaches the eight partition pins
+first, and the spine's register tree hung behind a delay equal to the
+partitions' clock tree path, so that both arrive together at the
+partitions' registers and the spine's. The layout of this run was taken on
+to routing and GDS so that sign-off lists every miss.
