@@ -245,19 +245,31 @@ foreach net_name {VDD VSS} {
     fail "$net_name pins on [lsort -unique $pin_layers], target $target_top_layer"
   }
 }
+# dbWire has no shape list in Tcl, so each wire is walked with the decoder.
+set decoder [odb::dbWireDecoder]
+set above 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      incr above
+      if {$above <= 5} {
         fail "net [$net getName] is routed above $target_top_layer"
-        break
       }
+      break
     }
   }
+}
+if {$above > 5} {
+  fail "[expr {$above - 5}] more nets are routed above $target_top_layer"
 }
 
 # SCAN CHAINS

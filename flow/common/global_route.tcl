@@ -22,9 +22,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
 
+# Hold is repaired after the tree only. What that repair left is scan hops
+# and port registers, and a second pass here gained 7 ns of TNS in 20
+# minutes, so the rest waits for the routed database.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
