@@ -722,3 +722,17 @@ Test ports in shift          5 ns      Half the 10 ns period
 ============================ ========= ===============================
 
 Budgets count from the mean clock arrival at the port registers.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``26d80b8``, the first full pass to GDS. From
+then on an RTL change needs a reason from a report, a review finding or a
+failing test, and the commit that makes it names that reason. Finding T9 of
+the review is such a reason and has not been acted on yet.
+
+The die outline follows from the partition at 53% utilization and the top
+arrangement. The partition is 269.136 x 179.280 um. Four of them side by
+side with three 11.952 um channels, the two rows around a 21.6 um spine,
+and 2.16 um margins give a die of 1,117.152 x 384.480 um, or 429,523 um2.
+That area is the figure for a goal on ``die_area_um2`` at the top.

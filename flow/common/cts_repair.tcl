@@ -14,7 +14,17 @@ report_hold_slack $build_dir/reports/cts.before_repair
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+if {![info exists hold_buffer_percent]} {
+  set hold_buffer_percent 30
+}
+# Reaching the buffer cap (RSZ-0060) ends the repair, and what is left is
+# reported below; any other error stops the stage.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "hold repair stopped at the buffer cap: $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -14,6 +14,9 @@ set root_gate_at_pin 0
 set trim_delay_chains 0
 set setup_margin 0
 set hold_margin 10
+# The first top tree spreads its registers over 760 ps, which no number of
+# hold buffers mends; the repair stops at 5% of the cells.
+set hold_buffer_percent 5
 
 # ROUTING
 set clock_min_routing_layer M2
