@@ -48,12 +48,24 @@ unit-decoder:
 	grep -q "^PASS" $(BUILD)/unit/run.log
 
 -include flow/flow.mk
+-include scripts/*.mk
 
 # CI
 ci:
 	bash .ci/steps.sh
 
 # SIGN-OFF
-signoff:
-	signoff run signoff/rrg_channel.toml -j $(JOBS)
-	signoff run signoff/dessie_rrg.toml -j $(JOBS)
+# Both levels from the checkout to GDS and their hand-off views, then
+# signoff at each level and the project's own checks on the layouts that
+# signoff wrote. Every step runs, and the summary lists those that failed.
+OWN_CHECKS = check-floorplan-final check-top-floorplan slvt-share flat-timing
+
+signoff: views-ch views-top
+	@mkdir -p $(BUILD)/checks
+	@failed=""; \
+	  signoff run signoff/rrg_channel.toml -j $(JOBS) || failed="$$failed signoff:rrg_channel"; \
+	  signoff run signoff/dessie_rrg.toml -j $(JOBS) -D partition=hardened || failed="$$failed signoff:dessie_rrg"; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > $(BUILD)/checks/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every step passed"

@@ -43,7 +43,7 @@ endef
   cts-ch cts-repair-ch global-route-ch route-ch final-ch views-cts-ch \
   synth-top floorplan-top pins-top pdn-top scan-top global-place-top place-top ir-trial \
   cts-top cts-repair-top global-route-top route-top final-top views-top \
-  check-floorplan early-ch early-top ci-flow clean-flow picture-ch picture-top
+  check-floorplan check-floorplan-final early-ch early-top ci-flow clean-flow picture-ch picture-top
 
 
 # CONTENT STAMPS
@@ -270,6 +270,10 @@ CHECK_DB ?= $(CH_BUILD)/7_global_place.odb
 check-floorplan: $(CHECK_DB)
 	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(PROJECT_ROOT) DESIGN=$(CH) CHECK_DB=$(CHECK_DB) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# The partition's final layout as sign-off wrote it.
+check-floorplan-final:
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk check-floorplan CHECK_DB=$(FLOW_BUILD)/signoff/$(CH)/layout/final.odb
 
 early-ch: $(CH_BUILD)/7_global_place.odb
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(CH).toml -j $(THREADS) --early $<

@@ -50,6 +50,27 @@ Hold buffers        --               15,655
 Standard cells      48,032           67,587
 =================== ================ ================
 
+Second run
+----------
+
+Commit ``a2d7a78``: the reset inputs anchored without a reference
+register, the tree without the root's double-width rule (it left the clock
+pins of ``u_ch0`` and ``u_ch4`` without an access point, DRT-0073, at
+global route), and hold repair capped at 5% of the cells, since reaching
+the cap (RSZ-0060) had stopped the stage.
+
+=================== ================
+Figure              After repair
+=================== ================
+Setup WNS           -17.9 ps
+Setup TNS           -0.07 ns
+Hold TNS            -365 ns
+Hold buffers        2,704 (cap)
+=================== ================
+
+The setup misses left are clock gate enables in the spine's pipeline
+stages. Hold is as far from met as the tree's spread makes it.
+
 Next
 ----
 

@@ -20,8 +20,20 @@ r03   rrg_channel  b2489c5   detailed    53.0%, SLVT 18.9% +255.8    0         -
                              placement
 r04   dessie_rrg   0609542   detailed    SLVT 20.9%        +32.7     0         --    --        --   not
                              placement                                                              reported
+r06   both         c544142   RTL         coverage 100% of  --        --        --    --        --   --
+                                         lines, branches
+r07   rrg_channel  26d80b8   clock tree  15,420 hold       +64.3     0         -86.8 --        --   --
+                                         buffers
+r07   rrg_channel  26d80b8   global      no overflow,      +22.6     0         -69.0 0         --   --
+                             route       26% of tracks
+r08   dessie_rrg   57b8ce7   clock tree  reset bounds      -1,076.4  -33,142   --    --        --   --
+                                         from the mean
+r08   dessie_rrg   a2d7a78   clock tree  2,704 hold        -17.9     -72       --    --        --   --
+                                         buffers (cap),
+                                         hold TNS -365 ns
 ===== ============ ========= =========== ================= ========= ========= ===== ========= ==== =========
 
 Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,
 ``r03_partition_placement.rst``, ``r04_top_placement.rst``,
-``r05_mutants.rst``.
+``r05_mutants.rst``, ``r06_coverage.rst``, ``r07_partition_clock_tree.rst``,
+``r08_top_clock_tree.rst``.

@@ -7,7 +7,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 
 # ROUTE
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/reports/maze.log \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -droute_end_iter $droute_end_iteration -drc_report_iter_step 5 -verbose 1
 
 # ANTENNAS
@@ -15,7 +14,6 @@ set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
   detailed_route -output_drc $build_dir/reports/route_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -droute_end_iter $droute_end_iteration -verbose 1
   incr rounds
 }
