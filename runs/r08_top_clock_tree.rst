@@ -71,6 +71,20 @@ Hold buffers        2,704 (cap)
 The setup misses left are clock gate enables in the spine's pipeline
 stages. Hold is as far from met as the tree's spread makes it.
 
+Global route
+------------
+
+Global routing of the second run stops in pin access::
+
+    [ERROR DRT-0073] No access point for u_ch0/clk (rrg_channel).
+    [ERROR DRT-0073] No access point for u_ch4/clk (rrg_channel).
+
+The six other copies, with the same abstract, are reached. The first run
+with the root's double-width rule stopped the same way. In a scratch
+session the spine's M5 straps within 3 um of the pin were removed, and
+pin access still failed, so those straps are not the cause. Only the
+westmost column fails; its cause is not found yet.
+
 Next
 ----
 

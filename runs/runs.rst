@@ -31,9 +31,12 @@ r08   dessie_rrg   57b8ce7   clock tree  reset bounds      -1,076.4  -33,142   -
 r08   dessie_rrg   a2d7a78   clock tree  2,704 hold        -17.9     -72       --    --        --   --
                                          buffers (cap),
                                          hold TNS -365 ns
+r09   rrg_channel  c12508e   detailed    killed for        --        --        --    --        8884 --
+                             route, 40%  memory, 36 GB at
+                                         8 threads
 ===== ============ ========= =========== ================= ========= ========= ===== ========= ==== =========
 
 Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,
 ``r03_partition_placement.rst``, ``r04_top_placement.rst``,
 ``r05_mutants.rst``, ``r06_coverage.rst``, ``r07_partition_clock_tree.rst``,
-``r08_top_clock_tree.rst``.
+``r08_top_clock_tree.rst``, ``r09_partition_detail_route.rst``.

@@ -6,7 +6,10 @@ source $project_root/flow/$design/route_settings.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 
 # ROUTE
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/reports/maze.log \
+# At 8 threads the router held 36 GB at 40% of its first pass and was
+# killed for memory, so it runs with fewer threads than the other stages.
+set_thread_count 4
+detailed_route -output_drc $build_dir/reports/route_drc.rpt \
   -droute_end_iter $droute_end_iteration -drc_report_iter_step 5 -verbose 1
 
 # ANTENNAS

@@ -57,7 +57,11 @@ Closed:
 Open (each with its figure in `signoff/pending` where `signoff` checks it):
 
 - Detailed routing, fill, GDS and the hand-off views of both levels, and
-  the full `signoff` runs.
+  the full `signoff` runs. The partition's detailed route was under way when
+  this was written. The top's global route stops at pin access: the clock
+  pins of `u_ch0` and `u_ch4` have no access point (DRT-0073), also with the
+  tree's non-default rule taken off and the spine's M5 straps near them
+  removed (r08).
 - The partition synthesizes to 93,955 cells against 78,000.
 - Hold: 15,420 hold buffers in the partition and misses left on scan hops
   and port registers; the top's clock tree spreads its registers over
