@@ -27,8 +27,9 @@ test-model:
 	$(PYTHON) model/test_model.py
 
 # FUNCTION
-# Mutants run from the first landing whose benches pass.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Mutants run from the first landing whose benches pass, coverage from the
+# RTL freeze on.
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function-ch:
 	signoff run signoff/rrg_channel.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/rrg_channel.function

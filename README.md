@@ -78,7 +78,8 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model's
 tests, checks that the generated files are current, runs `signoff` on the
-RTL and benches of both levels, takes the partition through global placement
+RTL and benches of both levels (design, bench, mutants and, since the RTL
+freeze, coverage), takes the partition through global placement
 and holds it to the floorplan and scan targets, and runs `signoff run --early`
 on both levels. The two lanes run side by side; the flow lane takes about
 55 minutes on this machine, over the 20-minute aim (synthesis, global
