@@ -69,9 +69,15 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
 - Port registers sit up to 110 ps from the mean clock arrival, beyond the
   62.5 ps that sign-off allows.
 - Review finding T9: a park request held through reset lets two beats in.
-- IR in place at 1.25 times the virus load, idle power, the scan shift
-  simulation and the four-state reset check have scripts in progress and
-  no result yet.
+- The four-state reset check (`make four-state`) does not compile: Icarus
+  rejects a part-select after a variable index in
+  `rtl/rrg_dec_row_state.sv`. With that line rewritten in a scratch copy the
+  partition passes and the top misses `m_axis_tlast`, unknown after reset.
+- The scan shift simulation (`make scan-shift-ch`, `make scan-shift-top`)
+  passes every chain on the placed databases (4 chains of 10,031 and 10,032
+  flops in the partition, 34 at the top) and has not run on routed ones.
+- IR in place at 1.25 times the virus load and idle power have scripts in
+  progress and no result yet.
 - CI takes about 60 minutes, over the 20-minute aim.
 
 ## Building and testing
