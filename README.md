@@ -76,8 +76,13 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
 - The scan shift simulation (`make scan-shift-ch`, `make scan-shift-top`)
   passes every chain on the placed databases (4 chains of 10,031 and 10,032
   flops in the partition, 34 at the top) and has not run on routed ones.
-- IR in place at 1.25 times the virus load and idle power have scripts in
-  progress and no result yet.
+- IR in place at 1.25 times the virus load (`make ir-in-place`) fails: the
+  scan flops and placement buffers are on no supply net, because scan
+  insertion and placement add cells after `global_connect`. With those pins
+  joined for the analysis only, the worst sums on the placed databases are
+  5.47 mV on VDD and 8.11 mV on VSS against 21 mV.
+- Idle power (`make idle-power`) is 2.81% of the virus load's cell power on
+  the placed databases, against 15%, without clock-tree power.
 - CI takes about 60 minutes, over the 20-minute aim.
 
 ## Building and testing
