@@ -381,6 +381,20 @@ module dessie_rrg_tb;
     end
   end
 
+  // FIRST READY AFTER AN UNPARK
+  int   wake_edge [CHANNELS];
+  logic wake_watch;
+
+  always @(posedge clk) begin
+    if (wake_watch) begin
+      for (int n = 0; n < CHANNELS; n++) begin
+        if (ch_in_ready[n] && wake_edge[n] < 0) begin
+          wake_edge[n] = int'(cycle);
+        end
+      end
+    end
+  end
+
   // Ready and valid must fall with the reset pins, not at the next edge
   always @(negedge rst_n) begin
     #0.01;
@@ -1329,8 +1343,29 @@ module dessie_rrg_tb;
     ctrl_shadow[15:8] = 8'hff;
     write_ctrl();
     wait_parked(8'hff, 20);
+    for (int n = 0; n < CHANNELS; n++) begin
+      if (ch_in_ready[n]) begin
+        fail($sformatf("ch%0d_in_ready high while parked", n));
+      end
+      wake_edge[n] = -1;
+    end
+    wake_watch = 1'b1;
     ctrl_shadow[15:8] = 8'h00;
     write_ctrl();
+    wait_clk(32);
+    wake_watch = 1'b0;
+
+    // u_chN and u_chN+4 share a column, so the park request reaches both through the same
+    // number of spine stages and both must take beats again from the same cycle
+    for (int n = 0; n < CHANNELS / 2; n++) begin
+      if (wake_edge[n] < 0 || wake_edge[n + CHANNELS / 2] < 0) begin
+        fail($sformatf("ch%0d or ch%0d_in_ready still low after the park requests fell", n,
+                       n + CHANNELS / 2));
+      end else if (wake_edge[n] != wake_edge[n + CHANNELS / 2]) begin
+        fail($sformatf("ch%0d_in_ready rose in cycle %0d and ch%0d_in_ready in cycle %0d after one unpark",
+                       n, wake_edge[n], n + CHANNELS / 2, wake_edge[n + CHANNELS / 2]));
+      end
+    end
     reg_read_from(STATUS, status);
     if (status[7:0] != 8'h00) begin
       fail($sformatf("channels still parked after the requests fell, STATUS %08h", status));
@@ -1498,6 +1533,7 @@ module dessie_rrg_tb;
     m_axis_tready = 1'b0;
     tready_mode = TREADY_ALWAYS;
     tready_hold = 1'b0;
+    wake_watch = 1'b0;
     tready_low_left = 0;
     long_lows = 0;
     disturb = DISTURB_NONE;

@@ -374,6 +374,9 @@ module rrg_channel_tb;
         if (sp_dec_valid || sp_sw_valid || sp_bin_valid) begin
           fail("output sent while parked");
         end
+        if (ch_in_ready) begin
+          fail("ch_in_ready high while parked");
+        end
       end
 
       // OFFSET COMMANDS
@@ -909,6 +912,23 @@ module rrg_channel_tb;
   task automatic run_mbist();
     int waited;
     load_vectors("basic");
+
+    // BIST runs only with test_mode low
+    @(posedge clk);
+    test_mode <= 1'b1;
+    mbist_en <= 1'b1;
+    repeat (3000) begin
+      @(posedge clk);
+      if (mbist_done) begin
+        fail("mbist_done high with test_mode high");
+        break;
+      end
+    end
+    mbist_en <= 1'b0;
+    test_mode <= 1'b0;
+    repeat (4) @(posedge clk);
+    reset_for(4, -1);
+
     @(posedge clk);
     mbist_en <= 1'b1;
 
