@@ -1,6 +1,7 @@
 #!/bin/bash
-# CI steps in two lanes that run side by side: function (model, benches,
-# mutants) and flow (partition through placement, checks, early sign-off).
+# CI steps in four lanes that run side by side: function checks of each
+# level (model, benches, mutants) and the flow of each level (the partition
+# through placement with its checks, early sign-off of both).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -22,25 +23,33 @@ step() {
   fi
 }
 
+# The slowest chains run side by side: the partition's flow lane takes about
+# 15 minutes and each level's function checks 10 to 13 on a quiet machine.
 function_lane() {
   step model_tests make test-model
   step generated_files make check-generated
   step unit_decoder make unit-decoder
   step signoff_rrg_channel make function-ch
+}
+
+top_function_lane() {
   step signoff_dessie_rrg make function-top
 }
 
 flow_lane() {
   step flow_rrg_channel make ci-flow
+}
+
+top_flow_lane() {
   step early_dessie_rrg make early-top
 }
 
-function_lane &
-function_pid=$!
-flow_lane &
-flow_pid=$!
-wait $function_pid
-wait $flow_pid
+pids=()
+for lane in function_lane top_function_lane flow_lane top_flow_lane; do
+  $lane &
+  pids+=($!)
+done
+wait "${pids[@]}"
 
 passed=$(grep -l '^pass' build/ci/*.result | wc -l)
 failed=$(grep -l '^fail' build/ci/*.result | wc -l)

@@ -43,7 +43,7 @@ endef
   cts-ch cts-repair-ch global-route-ch route-ch final-ch views-cts-ch \
   synth-top floorplan-top pins-top pdn-top scan-top global-place-top place-top ir-trial \
   cts-top cts-repair-top global-route-top route-top final-top views-top \
-  check-floorplan check-floorplan-final early-ch early-top ci-flow clean-flow picture-ch picture-top
+  check-floorplan check-floorplan-final early-ch early-top ci-flow clean-flow picture-ch picture-top picture-routed-ch
 
 
 # CONTENT STAMPS
@@ -195,10 +195,10 @@ define gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(3) --reference-dir $(1) > $(1)/logs/klayout_tech.log 2>&1
 	cd $(1) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=$(1)/final.def \
-	  -rd in_files="$(CELL_GDS) $(4)" -rd seal_file="" -rd out_file=$(1)/final.gds.tmp \
+	  -rd in_files="$(CELL_GDS) $(4)" -rd seal_file="" -rd out_file=$(1)/final.tmp.gds \
 	  -rd tech_file=$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1 \
 	  || { tail -20 $(1)/logs/gds.log; exit 1; }
-	mv $(1)/final.gds.tmp $(1)/final.gds
+	mv $(1)/final.tmp.gds $(1)/final.gds
 endef
 
 # TOP
@@ -275,6 +275,10 @@ picture-ch: $(CH_BUILD)/8_detail_place.odb
 picture-top: $(TOP_BUILD)/8_detail_place.odb
 	PICTURE_DB=$< PICTURE_PNG=$(TOP_BUILD)/$(TOP)_placed.png xvfb-run -a $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/flow/common/picture.tcl
 	@echo $(TOP_BUILD)/$(TOP)_placed.png
+
+picture-routed-ch: $(CH_BUILD)/13_final.odb
+	PICTURE_DB=$< PICTURE_PNG=$(CH_BUILD)/$(CH)_routed.png xvfb-run -a $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/flow/common/picture.tcl
+	@echo $(CH_BUILD)/$(CH)_routed.png
 
 # CHECKS
 CHECK_DB ?= $(CH_BUILD)/7_global_place.odb

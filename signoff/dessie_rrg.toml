@@ -52,3 +52,11 @@ load_ff = 4
 what = "latch"
 names = ["lockup_latch_*"]
 reason = "lockup latches of the scan chains, open while the launching clock is low, so that a hop between two gated clocks holds for half a cycle"
+
+# Scan chains and their lockup latches are stitched after synthesis, and
+# the scan ports stand in the RTL with their outputs tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched into the placed netlist"

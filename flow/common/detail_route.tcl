@@ -6,9 +6,8 @@ source $project_root/flow/$design/route_settings.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 
 # ROUTE
-# At 8 threads the router held 36 GB at 40% of its first pass and was
-# killed for memory, so it runs with fewer threads than the other stages.
-set_thread_count 4
+# The router's memory (34 to 39 GB) does not depend on its thread count
+# (r09 at 8 threads, r13 at 4), so it runs at the stage's count, with swap.
 detailed_route -output_drc $build_dir/reports/route_drc.rpt \
   -droute_end_iter $droute_end_iteration -drc_report_iter_step 5 -verbose 1
 

@@ -6,9 +6,15 @@ source $project_root/flow/$design/route_settings.tcl
 set block [ord::get_db_block]
 
 # FILL
-# Decap first, filler cells in the gaps that remain.
-filler_placement [list DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L]
+# Decap first, filler cells in the gaps that remain. The filler placer
+# matches each gap's implant, so every threshold flavour is offered.
+set fill_masters {}
+foreach vt {L R SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 

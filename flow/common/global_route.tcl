@@ -6,6 +6,11 @@ source $project_root/flow/$design/route_settings.tcl
 set_dont_use [concat $dont_use_cells]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+if {[info exists routing_layer_adjustments]} {
+  dict for {layer adjustment} $routing_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 set_macro_extension 2
 
 # ROUTE

@@ -31,14 +31,26 @@ if {$lib_corner eq "SS" && $view_stage eq "cts"} {
 }
 if {$lib_corner eq "SS" && $view_stage eq "final"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  # Pins and outline must match the abstract that the top was built with.
+  # The obstructions may move by the fill at the row ends, which the top's
+  # merged GDS then shows; the difference is written out.
   if {$early_abstract} {
-    set early [open $build_dir/views_cts/$design.lef]
-    set routed [open $view_dir/$design.lef]
-    set same [expr {[read $early] eq [read $routed]}]
-    close $early
-    close $routed
-    if {!$same} {
-      error "the routed abstract differs from the one that the top was floorplanned with"
+    set texts {}
+    foreach file [list $build_dir/views_cts/$design.lef $view_dir/$design.lef] {
+      set channel [open $file]
+      set text [read $channel]
+      close $channel
+      regexp {^(.*)\n  OBS\n(.*?)\n  END\n(.*)$} $text -> head obstructions tail
+      lappend texts [list "$head\n$tail" $obstructions]
+    }
+    if {[lindex $texts 0 0] ne [lindex $texts 1 0]} {
+      error "the routed abstract's pins or outline differ from the one that the top was built with"
+    }
+    if {[lindex $texts 0 1] ne [lindex $texts 1 1]} {
+      set report [open $view_dir/obstruction_change.txt w]
+      puts $report "clock tree stage:\n[lindex $texts 0 1]\nrouted:\n[lindex $texts 1 1]"
+      close $report
+      puts "obstructions differ from the clock tree stage's abstract: $view_dir/obstruction_change.txt"
     }
   }
   write_verilog $view_dir/$design.v

@@ -26,8 +26,12 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # ROUTING
+# The partitions obstruct M1 to M6 over their whole area and M7 runs north
+# and south, so with M7 as the top layer every east-west net had to pass
+# through the 21.6 um spine (r12). M8 runs east and west over the
+# partitions, between the supply straps.
 set min_routing_layer M2
-set max_routing_layer M7
+set max_routing_layer M8
 
 # SCAN
 # Each chain: input port, output port, clock.

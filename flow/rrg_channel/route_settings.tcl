@@ -27,6 +27,12 @@ set hold_margin 10
 # ROUTING
 set clock_min_routing_layer M2
 set routing_adjustment 0.25
+# The first detailed route (r13) ended its first pass with 54,396
+# violations, 44,000 of them on M2 and M3, where global routing had used
+# 42% and 35% of the tracks, while M4 to M6 kept room. M2 is also where
+# the cells' pins are reached. Global routing therefore leaves more of M2
+# and M3 free and takes the long runs to M4 to M6.
+set routing_layer_adjustments {M2 0.6 M3 0.45 M4 0.25 M5 0.2 M6 0.2}
 set droute_end_iteration 64
 
 # VIEWS
