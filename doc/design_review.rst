@@ -425,7 +425,14 @@ for the top.
      - ``make idle-power``
    * - C8
      - CI takes about 60 minutes against the 20-minute aim.
-     - Synthesis, global placement and the early runs of the flow lane.
+     - The function checks of both levels ran one after the other in one
+       lane, and the top's early run waited behind the partition's flow.
+       On a quiet machine the partition's function checks take about 9
+       minutes and the top's about 13, while the partition's flow through
+       global placement takes about 15 (synthesis 4, floorplan to scan 4.5,
+       global placement 6) and the top's early run about 2.
      - Minor
-     - Open.
+     - CI runs four lanes side by side: each level's function checks, the
+       partition's flow with its checks, and the top's synthesis and early
+       run. No step was dropped.
      - CI time in the README

@@ -48,6 +48,23 @@ r12   dessie_rrg   f854a71   global      stopped at extra  --        --        -
 r13   rrg_channel  f854a71   detailed    running; first    --        --        --    --        54396 --
                              route,      pass ended at
                              first pass  38.7 GB
+r14   dessie_rrg   ae7dff4   global      M8 over the       --        --        --    98,175    --   --
+                             route       partitions; trial (trial)
+                                         after 2 extra
+                                         iterations
+r15   rrg_channel  ae7dff4   global      no overflow,      +116.5    0         -2.7  0         --   --
+                             route       28.2% of tracks
+r15   rrg_channel  ae7dff4   detailed    clean in 6        --        --        --    --        0    --
+                             route       passes, 2 h 27
+                                         min, 44 GB peak
+r15   rrg_channel  ae7dff4   final       fill and          +143.6    0         -6.3  --        --   --
+                                         extraction; 5
+                                         hold endpoints,
+                                         slew misses
+r16   rrg_channel  ae7dff4   sign-off    LVS, equiv pass;  +142.0    0         -5.6  --        --   --
+                                         hold at 5
+                                         endpoints, slew
+                                         at 52 pins
 ===== ============ ========= =========== ================= ========= ========= ===== ========= ==== =========
 
 Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,
@@ -55,4 +72,6 @@ Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,
 ``r05_mutants.rst``, ``r06_coverage.rst``, ``r07_partition_clock_tree.rst``,
 ``r08_top_clock_tree.rst``, ``r09_partition_detail_route.rst``,
 ``r10_partition_designed_tree.rst``, ``r11_top_trunk.rst``,
-``r12_top_global_route.rst``, ``r13_partition_detail_route.rst``.
+``r12_top_global_route.rst``, ``r13_partition_detail_route.rst``,
+``r14_top_global_route_m8.rst``, ``r15_partition_detail_route.rst``,
+``r16_partition_signoff.rst``.

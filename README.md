@@ -9,39 +9,40 @@ offset min-sum decoding on an 8,192-bit QC-LDPC codeword. The top,
 the register port, page sequencing, threshold fit, table refresh and the
 128-bit AXI4-Stream output.
 
-![rrg_channel after placement](runs/pictures/rrg_channel_placed.png)
+![rrg_channel routed](runs/pictures/rrg_channel_routed.png)
 
 ## Targets and results
 
 Nothing is signed off yet. The RTL was frozen at commit `26d80b8` and changed
 after the freeze only at commit `dbf15d6`, for the four-state check and
-review finding T9. The partition is built through global routing with its
-designed clock tree and was in detailed routing when this was written; the
-top is built through its clock tree and does not yet route (r12). GDS, the
-hand-off views and the full `signoff` runs are still to come. Each figure
-names the run record in `runs/` that made it and the commit it ran on.
+review finding T9. The partition is routed clean, with GDS and its hand-off
+views, from the flow of commit `ae7dff4` (r15), and its full `signoff` run
+(r16) fails on five hold endpoints and on slew at 52 pins, which wait for a
+scripted ECO. The top is built through its clock tree and does not yet
+route (r14). Each figure names the run record in `runs/` that made it and
+the commit it ran on.
 
 | Target | Specification | `rrg_channel` | `dessie_rrg` | Source |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.25 ns | setup WNS +124.9 ps after the tree and repair (`f854a71`) | setup WNS +3.3 ps after the tree and repair, clock gate enable (`f854a71`) | r10, r11 |
-| Hold at SS and FF | met | met after the tree (+9.4 ps SS, +4.1 ps FF) with 7,527 hold buffers (`f854a71`) | met after the tree (TNS 0) with 4,759 hold buffers (`f854a71`) | r10, r11 |
+| Core clock at SS, 5% OCV | 1.25 ns | setup WNS +142.0 ps routed, `signoff` (`ae7dff4`) | setup WNS +3.3 ps after the tree and repair, clock gate enable (`f854a71`) | r16, r11 |
+| Hold at SS and FF | met | 5 of 81,209 endpoints miss routed, worst -5.6 ps SS, -2.3 ps FF, with 7,527 hold buffers (`ae7dff4`) | met after the tree (TNS 0) with 4,759 hold buffers (`f854a71`) | r16, r11 |
 | Register latency at SS | within about 100 ps | 440 to 546 ps, branch means 490 to 512 ps | spine 1,078 to 1,296 ps, partition pins 657 to 666 ps | r10, r11 |
 | Constraints, every mode and corner | budgets, 38/8 ps, derates | `signoff --early` PASS (sdc, constrained, exceptions) | `signoff --early` PASS on the netlist | CI |
 | Benches, every run | pass | 13 of 13 items pass | 15 of 15 items pass | `make function-ch`, `make function-top` |
 | Coverage | 90% of lines and branches | 100% and 100%, 2 exclusions (`dbf15d6`) | 100% and 100%, 7 exclusions (`dbf15d6`) | `make function-ch`, `make function-top` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`dbf15d6`) | 26 of 30, 16 of 20 (`dbf15d6`) | `make function-ch`, `make function-top` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`36d8203`) | 27 of 30, 16 of 20 (`36d8203`) | `make function-ch`, `make function-top` |
 | Four-state reset | control outputs known | 17 of 17 | 8 of 8 | `make four-state` (`dbf15d6`) |
 | Iteration at 64 lanes | 576 cycles or less | 544 (1,088 at 32 lanes) | 544 | `test=virus` |
 | Layer turnaround | 8 cycles or less | 8 | 8 | `test=virus` |
 | Synthesized cells | 1.5 x planned (94,000 partition) | 99,034 synth cells, `signoff --only size` PASS (`dbf15d6`) | 44,027 cells, buffers included | r01 |
 | SLVT share | 28% or less | 18.9% after placement | 20.9% after placement | r03, r04 |
 | Die outline | frozen at the RTL freeze | 269.136 x 179.280 um (48,251 um2), 53.0% at synthesis | 1,117.152 x 384.480 um (429,523 um2) | floorplan |
-| Global route | no overflow | none, 23.9% of the tracks; setup +112.1 ps, hold -8.3 ps at FF (`f854a71`) | overflow in the spine, 1,270 nets across a cut against about 940 tracks | r12 |
+| Global route | no overflow | none, 28.2% of the derated tracks; setup +116.5 ps, hold -2.7 ps at FF (`ae7dff4`) | overflow in the spine's band; with M8, 98,175 after two extra iterations in a trial, against 266,199 without (`ae7dff4`) | r15, r14 |
 | Scan shift | every chain | 4 chains through 19 lockup latches, with the top | 34 of 34 chains, 665 lockup latches, placed database | `make scan-shift-top` |
-| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | not run on the new databases | grid-only trial 0.71% VDD, 0.60% VSS at 1.0 x | r02 |
+| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | load on the routed database 99.2 mW (71.6 mW cells at 100% annotation, 27.6 mW macros); the solve did not finish before this landing | grid-only trial 0.71% VDD, 0.60% VSS at 1.0 x | r02 |
 | Idle cell power | 15% of full load | 3.14% of the block's virus power (top and eight partitions, clock tree in), on the first pass's clock-tree databases (RTL `26d80b8`) | same figure | `make idle-power` |
 | BIST on the final netlist | pass | passes on the RTL | passes on the RTL | `test=mbist` |
-| DRC, LVS, GDS, hand-off views | clean | not run | not run | |
+| DRC, LVS, GDS, hand-off views | clean | router clean (0 violations), antennas 0, `signoff` LVS PASS, equivalence PASS; GDS and views built; `signoff` DRC not finished at this landing (`ae7dff4`) | not run | r15, r16 |
 
 ## Status
 
@@ -64,31 +65,57 @@ Closed:
   and the scan shift check through them.
 - The top's pin access at the partition clock pins (DRT-0073): the pin now
   has M5's default width.
+- The partition's detailed route: clean in six passes and 2 h 27 min at 8
+  threads (r15), after global routing was made to leave more of M2 and M3
+  free. Fill, extraction, GDS and the hand-off views (LEF, Liberty at SS,
+  TT and FF, netlist, SPEF, SDC) are built. In `signoff` (r16) the routed
+  partition passes LVS, equivalence with the synthesized netlist and the
+  RTL, structure, placement, grid, crossings, parasitics, corners, macros
+  and power.
 
 Open (each with its figure in `signoff/pending` where `signoff` checks it):
 
-- The partition's detailed route, fill, GDS and views, and the full
-  `signoff` runs at both levels. The detailed route was running when this
-  was written: its first pass ended with 54,396 violations, almost all on
-  M2 and M3, and the router held 34 to 39 GB from 30% of that pass on (r13);
-  where the violations lie is not yet read.
-- The top does not route: the spine carries about 1,270 nets east and west
-  at its busiest cut, against about 940 horizontal tracks after the
-  router's derating (r12). Lowering the derating to 0.05 left overflow too.
+- The partition's hold misses (5 endpoints, worst -5.6 ps) and slew misses
+  (52 pins at SS, worst 389.8 ps against 320 ps, on the BIST unit's nets
+  and the delay lines' scan enable) need a scripted ECO on the routed
+  database, which is not written yet (r16).
+- The top does not route yet. With M8 over the partitions a trial's
+  overflow fell from 266,199 to 98,175 after two extra iterations, all of
+  it in the spine's band between x = 300 and 800 um; the full global route
+  with M7 and M8 derated less was still in its extra iterations, slowing
+  from 2 to over 10 minutes each, at this landing (r14). If the router does
+  not clear the band, the per-channel register blocks must stand beside
+  their columns, or the spine's hub be split, which changes the RTL.
 - The spine's registers spread over 218 ps at the top, and the spine runs at
   1.15 ns of latency behind the 662 ps trunk (r11).
 - The partition still takes 7,527 hold buffers, half the first pass's, not
-  the tenth that the designed tree aimed at (r10).
-- IR in place, idle power, flat timing and the final-netlist benches wait for
-  the routed databases.
-- Mutants that survive the benches on `dbf15d6` (the bars are met): at the
-  top, a stuck reset value of `test_mode_q` in `rrg_clock_ctrl`, the root
-  gate's enable stuck at 1, `discard` stuck at 1 in `rrg_reg_port`, one
-  partition's `mbist_done` stuck at 1 in `rrg_test_ctrl`, and four control
-  mutants in `rrg_mbist` and `rrg_dec_sequencer`; they need better tests.
-- CI takes about 60 minutes, over the 20-minute aim: in the flow lane,
-  synthesis takes about 5 minutes, floorplan to scan about 9, global
-  placement about 14 and the early runs the rest.
+  the tenth that the designed tree aimed at (r10). Most sit on register to
+  register shifts in the decoder (row-state registers and delay lines)
+  whose neighbours hang on different clock leaves (r15).
+- IR in place, idle power and flat timing wait for the routed top. The
+  partition's virus activity on its routed netlist is in (100% of pins
+  annotated), and its own IR solve was running at this landing. DRC,
+  gate-level simulation (BIST on the final netlist included) and IR of the
+  partition's `signoff` run had not finished at this landing.
+- Mutants that survive the benches (the bars are met; `make function-top`
+  and `make function-ch` on `36d8203`): 27 of 30 and 16 of 20 are caught at
+  the top, 27 of 30 and 17 of 20 in the partition. The top bench now
+  catches one partition's root gate enable stuck at 1, since the two
+  partitions of a column must take beats again in the same cycle after an
+  unpark. Each survivor left was examined and none changes a port in a
+  way that the specification fixes: at the top, a partition's `test_mode_q`
+  reset value, its `mbist_done` bit in the AND (equal to its column
+  neighbour's), an early `element_end` in one partition's BIST (the macros
+  have no faults), `discard` stuck at 1 (every access runs twice with the
+  same result), and three decoder control mutants that make one stray
+  pipeline pulse or extra idle reads; in the partition, a lane gate's test
+  pin (power only), two pipeline valid resets, one iteration bit that is
+  correct at the step that uses it, one equivalent load, and one stray
+  count that the next codeword clears. Between two runs on the same RTL
+  the tool drew one different control mutant at the top.
+- CI took 42 minutes in its last run (2,553 s), over the 20-minute aim.
+  It now runs four lanes side by side instead of two (design review C8);
+  its time in CI is not yet measured.
 
 ## Building and testing
 
@@ -97,9 +124,11 @@ tests, checks that the generated files are current, runs `signoff` on the
 RTL and benches of both levels (design, bench, mutants and, since the RTL
 freeze, coverage), takes the partition through global placement
 and holds it to the floorplan and scan targets, and runs `signoff run --early`
-on both levels. The two lanes run side by side; the flow lane takes about
-55 minutes on this machine, over the 20-minute aim (synthesis, global
-placement and the early runs take most of it). Flow stages rerun when the
+on both levels. Four lanes run side by side: the function checks of each
+level, the partition's flow with its checks, and the top's synthesis with
+its early run. On a quiet machine the longest lane, the partition's flow,
+takes 15 minutes to its placed database (synthesis 4, floorplan to scan
+4.5, global placement 6) before its floorplan check and early run. Flow stages rerun when the
 content of their sources changes, so a build folder kept from an earlier
 checkout is reused where it is still current.
 
