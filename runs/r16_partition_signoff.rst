@@ -52,7 +52,12 @@ final netlist matches both the synthesized netlist and the RTL.
 
 Not finished when this was written: drc, gatesim (BIST on the final
 netlist among its runs), ir, routing, clocks and the constraint checks of
-this run. The partition's own IR solve of the in-place script
-(``scripts/ir_in_place.tcl``) was also running: its load on the routed
-database is 71.6 mW of cells (every pin annotated from the virus run on the
-routed netlist) and 27.6 mW of macros, 124.0 mW at 1.25 times.
+this run.
+
+The partition's half of the in-place IR script (``scripts/ir_in_place.tcl``,
+load and solve steps, run by hand since the top has no routed database)
+loaded 71.6 mW of cells, every pin annotated from the virus run on the
+routed netlist, and 27.6 mW of macros, 124.0 mW at 1.25 times. Fed over its
+M6 pins, the partition's own worst drop is 2.36 mV on VDD (0.34%) and 2.08
+mV on VSS (0.30%), against its share of 1.4% at the virus load. The sum in
+place and the maps wait for the routed top.

@@ -39,7 +39,7 @@ the commit it ran on.
 | Die outline | frozen at the RTL freeze | 269.136 x 179.280 um (48,251 um2), 53.0% at synthesis | 1,117.152 x 384.480 um (429,523 um2) | floorplan |
 | Global route | no overflow | none, 28.2% of the derated tracks; setup +116.5 ps, hold -2.7 ps at FF (`ae7dff4`) | overflow in the spine's band; with M8, 98,175 after two extra iterations in a trial, against 266,199 without (`ae7dff4`) | r15, r14 |
 | Scan shift | every chain | 4 chains through 19 lockup latches, with the top | 34 of 34 chains, 665 lockup latches, placed database | `make scan-shift-top` |
-| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | load on the routed database 99.2 mW (71.6 mW cells at 100% annotation, 27.6 mW macros); the solve did not finish before this landing | grid-only trial 0.71% VDD, 0.60% VSS at 1.0 x | r02 |
+| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | own drop on the routed database at 1.25 x (124.0 mW, every pin annotated): 2.36 mV VDD (0.34%), 2.08 mV VSS (0.30%), fed at its M6 pins; not yet in place (`ae7dff4`, r16) | grid-only trial 0.71% VDD, 0.60% VSS at 1.0 x | r02 |
 | Idle cell power | 15% of full load | 3.14% of the block's virus power (top and eight partitions, clock tree in), on the first pass's clock-tree databases (RTL `26d80b8`) | same figure | `make idle-power` |
 | BIST on the final netlist | pass | passes on the RTL | passes on the RTL | `test=mbist` |
 | DRC, LVS, GDS, hand-off views | clean | router clean (0 violations), antennas 0, `signoff` LVS PASS, equivalence PASS; GDS and views built; `signoff` DRC not finished at this landing (`ae7dff4`) | not run | r15, r16 |
@@ -93,8 +93,8 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   register shifts in the decoder (row-state registers and delay lines)
   whose neighbours hang on different clock leaves (r15).
 - IR in place, idle power and flat timing wait for the routed top. The
-  partition's virus activity on its routed netlist is in (100% of pins
-  annotated), and its own IR solve was running at this landing. DRC,
+  partition's own drop on its routed database, fed at its M6 pins at 1.25
+  times the virus load, is 2.36 mV on VDD and 2.08 mV on VSS (r16). DRC,
   gate-level simulation (BIST on the final netlist included) and IR of the
   partition's `signoff` run had not finished at this landing.
 - Mutants that survive the benches (the bars are met; `make function-top`
