@@ -26,6 +26,10 @@ corners    PASS    14 of 14
 slack      FAIL    48 of 54: hold at 5 endpoints, -5.6 ps at SS, -2.3 ps at FF
 macros     PASS    15 of 15
 power      PASS    3 of 3
+sdc        PASS    29 of 29
+constrained PASS   26 of 26
+exceptions PASS    3 of 3
+clocks     FAIL    12 of 15: clock slew at TT 77.5 ps at 10 pins (at most 60)
 ========== ======= ===============================================================
 
 Setup is met in every mode with +142.0 ps at SS (``rst_n`` into the bin
@@ -50,9 +54,12 @@ The equivalence checks first failed because the scan chains were not
 declared. With ``scan_en`` held low and the scan outputs left out, the
 final netlist matches both the synthesized netlist and the RTL.
 
+The clock slew misses sit on one leaf of the output stage
+(``u_output.sp_dec_data[4]`` and its neighbours, 77.5 ps at TT against 60
+ps); the ECO can resize or split that leaf's buffer.
+
 Not finished when this was written: drc, gatesim (BIST on the final
-netlist among its runs), ir, routing, clocks and the constraint checks of
-this run.
+netlist among its runs), ir and routing.
 
 The partition's half of the in-place IR script (``scripts/ir_in_place.tcl``,
 load and solve steps, run by hand since the top has no routed database)

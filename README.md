@@ -17,8 +17,8 @@ Nothing is signed off yet. The RTL was frozen at commit `26d80b8` and changed
 after the freeze only at commit `dbf15d6`, for the four-state check and
 review finding T9. The partition is routed clean, with GDS and its hand-off
 views, from the flow of commit `ae7dff4` (r15), and its full `signoff` run
-(r16) fails on five hold endpoints and on slew at 52 pins, which wait for a
-scripted ECO. The top is built through its clock tree and does not yet
+(r16) fails on five hold endpoints, on slew at 52 pins and on clock slew
+at 10 pins, which wait for a scripted ECO. The top is built through its clock tree and does not yet
 route (r14). Each figure names the run record in `runs/` that made it and
 the commit it ran on.
 
@@ -71,14 +71,15 @@ Closed:
   TT and FF, netlist, SPEF, SDC) are built. In `signoff` (r16) the routed
   partition passes LVS, equivalence with the synthesized netlist and the
   RTL, structure, placement, grid, crossings, parasitics, corners, macros
-  and power.
+  power and the constraint checks (sdc, constrained, exceptions).
 
 Open (each with its figure in `signoff/pending` where `signoff` checks it):
 
 - The partition's hold misses (5 endpoints, worst -5.6 ps) and slew misses
   (52 pins at SS, worst 389.8 ps against 320 ps, on the BIST unit's nets
-  and the delay lines' scan enable) need a scripted ECO on the routed
-  database, which is not written yet (r16).
+  and the delay lines' scan enable) and clock slew at 10 pins of one leaf
+  in the output stage (77.5 ps at TT against 60 ps) need a scripted ECO on
+  the routed database, which is not written yet (r16).
 - The top does not route yet. With M8 over the partitions a trial's
   overflow fell from 266,199 to 98,175 after two extra iterations, all of
   it in the spine's band between x = 300 and 800 um; the full global route
