@@ -30,6 +30,8 @@ sdc        PASS    29 of 29
 constrained PASS   26 of 26
 exceptions PASS    3 of 3
 clocks     FAIL    12 of 15: clock slew at TT 77.5 ps at 10 pins (at most 60)
+ir         PASS    2 of 2, ideal supplies over the 41 M6 pin shapes of each rail
+gatesim    FAIL    0 of 20: every run fails from the all-ones start
 ========== ======= ===============================================================
 
 Setup is met in every mode with +142.0 ps at SS (``rst_n`` into the bin
@@ -58,8 +60,17 @@ The clock slew misses sit on one leaf of the output stage
 (``u_output.sp_dec_data[4]`` and its neighbours, 77.5 ps at TT against 60
 ps); the ECO can resize or split that leaf's buffer.
 
-Not finished when this was written: drc, gatesim (BIST on the final
-netlist among its runs), ir and routing.
+The gate-level runs fail on the synthesized and on the final netlist alike,
+in the first cycle, when the registers start at all ones (seed2)::
+
+    BENCH FAIL cycle 1: output high in reset: ready 0 dec 0 sw 0 bin 1 ofs 0 parked 0 done 1
+
+``sp_bin_valid`` and ``mbist_done`` are high in the first cycle of reset.
+The RTL runs pass every seed, so the cause lies in how these two outputs
+leave reset in the netlist; it was not traced in this run. BIST on the
+final netlist is among the failing runs.
+
+Not finished when this was written: drc and routing.
 
 The partition's half of the in-place IR script (``scripts/ir_in_place.tcl``,
 load and solve steps, run by hand since the top has no routed database)

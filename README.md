@@ -18,7 +18,8 @@ after the freeze only at commit `dbf15d6`, for the four-state check and
 review finding T9. The partition is routed clean, with GDS and its hand-off
 views, from the flow of commit `ae7dff4` (r15), and its full `signoff` run
 (r16) fails on five hold endpoints, on slew at 52 pins and on clock slew
-at 10 pins, which wait for a scripted ECO. The top is built through its clock tree and does not yet
+at 10 pins, which wait for a scripted ECO, and on its gate-level runs,
+which start with two outputs high in reset. The top is built through its clock tree and does not yet
 route (r14). Each figure names the run record in `runs/` that made it and
 the commit it ran on.
 
@@ -41,7 +42,7 @@ the commit it ran on.
 | Scan shift | every chain | 4 chains through 19 lockup latches, with the top | 34 of 34 chains, 665 lockup latches, placed database | `make scan-shift-top` |
 | Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | own drop on the routed database at 1.25 x (124.0 mW, every pin annotated): 2.36 mV VDD (0.34%), 2.08 mV VSS (0.30%), fed at its M6 pins; not yet in place (`ae7dff4`, r16) | grid-only trial 0.71% VDD, 0.60% VSS at 1.0 x | r02 |
 | Idle cell power | 15% of full load | 3.14% of the block's virus power (top and eight partitions, clock tree in), on the first pass's clock-tree databases (RTL `26d80b8`) | same figure | `make idle-power` |
-| BIST on the final netlist | pass | passes on the RTL | passes on the RTL | `test=mbist` |
+| BIST on the final netlist | pass | fails in `signoff` gatesim with every other netlist run, from the all-ones start (`ae7dff4`) | passes on the RTL | r16 |
 | DRC, LVS, GDS, hand-off views | clean | router clean (0 violations), antennas 0, `signoff` LVS PASS, equivalence PASS; GDS and views built; `signoff` DRC not finished at this landing (`ae7dff4`) | not run | r15, r16 |
 
 ## Status
@@ -80,6 +81,10 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   and the delay lines' scan enable) and clock slew at 10 pins of one leaf
   in the output stage (77.5 ps at TT against 60 ps) need a scripted ECO on
   the routed database, which is not written yet (r16).
+- Every gate-level run of the partition, BIST included, fails on the
+  synthesized and the final netlist from the all-ones start: `sp_bin_valid`
+  and `mbist_done` are high in the first cycle of reset (r16). The cause
+  is not yet found.
 - The top does not route yet. With M8 over the partitions a trial's
   overflow fell from 266,199 to 98,175 after two extra iterations, all of
   it in the spine's band between x = 300 and 800 um; the full global route
@@ -96,8 +101,8 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
 - IR in place, idle power and flat timing wait for the routed top. The
   partition's own drop on its routed database, fed at its M6 pins at 1.25
   times the virus load, is 2.36 mV on VDD and 2.08 mV on VSS (r16). DRC,
-  gate-level simulation (BIST on the final netlist included) and IR of the
-  partition's `signoff` run had not finished at this landing.
+  routing of the partition's `signoff` run had not finished at this
+  landing; its IR check passes with ideal supplies at the M6 pins.
 - Mutants that survive the benches (the bars are met; `make function-top`
   and `make function-ch` on `36d8203`): 27 of 30 and 16 of 20 are caught at
   the top, 27 of 30 and 17 of 20 in the partition. The top bench now
