@@ -32,6 +32,7 @@ exceptions PASS    3 of 3
 clocks     FAIL    12 of 15: clock slew at TT 77.5 ps at 10 pins (at most 60)
 ir         PASS    2 of 2, ideal supplies over the 41 M6 pin shapes of each rail
 gatesim    FAIL    0 of 20: every run fails from the all-ones start
+routing    PASS    6 of 6
 ========== ======= ===============================================================
 
 Setup is met in every mode with +142.0 ps at SS (``rst_n`` into the bin
@@ -70,7 +71,7 @@ The RTL runs pass every seed, so the cause lies in how these two outputs
 leave reset in the netlist; it was not traced in this run. BIST on the
 final netlist is among the failing runs.
 
-Not finished when this was written: drc and routing.
+Not finished when this was written: drc.
 
 The partition's half of the in-place IR script (``scripts/ir_in_place.tcl``,
 load and solve steps, run by hand since the top has no routed database)

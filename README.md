@@ -101,8 +101,9 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
 - IR in place, idle power and flat timing wait for the routed top. The
   partition's own drop on its routed database, fed at its M6 pins at 1.25
   times the virus load, is 2.36 mV on VDD and 2.08 mV on VSS (r16). The DRC
-  and routing checks of the partition's `signoff` run had not finished at
-  this landing; its IR check passes with ideal supplies at the M6 pins.
+  check of the partition's `signoff` run had not finished at this landing;
+  its routing check passes, and its IR check with ideal supplies at the M6
+  pins.
 - Mutants that survive the benches (the bars are met; `make function-top`
   and `make function-ch` on `36d8203`): 27 of 30 and 16 of 20 are caught at
   the top, 27 of 30 and 17 of 20 in the partition. The top bench now
