@@ -59,7 +59,7 @@ ci:
 # Both levels from the checkout to GDS and their hand-off views, then
 # signoff at each level and the project's own checks on the layouts that
 # signoff wrote. Every step runs, and the summary lists those that failed.
-OWN_CHECKS = four-state scan-shift-ch scan-shift-top check-floorplan-final check-top-floorplan slvt-share flat-timing \
+OWN_CHECKS = power-up-ch power-up-top four-state scan-shift-ch scan-shift-top check-floorplan-final check-top-floorplan slvt-share flat-timing \
   idle-power ir-in-place
 
 signoff: views-ch views-top

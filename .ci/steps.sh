@@ -29,10 +29,12 @@ function_lane() {
   step model_tests make test-model
   step generated_files make check-generated
   step unit_decoder make unit-decoder
+  step power_up_rrg_channel make power-up-ch
   step signoff_rrg_channel make function-ch
 }
 
 top_function_lane() {
+  step power_up_dessie_rrg make power-up-top
   step signoff_dessie_rrg make function-top
 }
 

@@ -8,7 +8,8 @@ design's own hazards. Each row below is a fault that a case shows, with the
 fix and the test or run that covers it. Rows R1 to R16 come from the review
 before design work, rows S1 to S5 from a second pass over the revised plan,
 rows T1 to T8 came up while the specification was written, T9 in the
-first full pass, and C1 to C8 from the results of that pass.
+first full pass, C1 to C8 from the results of that pass, and C9 from the
+first gate-level runs of the routed partition.
 
 A finding is serious when its case loses or corrupts data, hangs a port or
 misses a target, and minor otherwise. Bench runs are named by their
@@ -436,3 +437,18 @@ for the top.
        partition's flow with its checks, and the top's synthesis and early
        run. No step was dropped.
      - CI time in the README
+   * - C9
+     - Partition outputs can be high in the first cycle of reset.
+     - From an all-ones power-up state the root clock gate starts closed.
+       Reset opened it only through the functional reset register, one edge
+       late, so ``sp_dec_valid``, ``sp_sw_valid``, ``sp_bin_valid``,
+       ``ch_ofs_valid`` and ``mbist_done`` were still high in the first
+       cycle after ``rst_n`` was sampled low. The RTL benches always started
+       from all zeros and missed it; the gate-level runs from all ones
+       failed every test.
+     - Serious
+     - The reset pin enters the root gate's enable directly. The benches
+       keep the design's assertions off until reset has reached the units,
+       since the power-up state is arbitrary.
+     - ``make power-up-ch`` (fails on the old clock control), gate-level
+       runs in ``signoff``

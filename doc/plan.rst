@@ -345,7 +345,10 @@ clocks only the register port's side of the crossing at the east end and the
 Every clock gate is an ICG cell behind ``rrg_clock_gate``:
 
 * One root gate per partition, placed near its ``clk`` pin on the south edge.
-  It closes only while the partition is parked.
+  It closes only while the partition is parked. ``rst_n`` low opens it
+  directly, without waiting for the functional reset register, so that the
+  registers behind it see the first reset edge even when the gate powers up
+  closed.
 * Unit gates in the partition for the ingest, the syndrome counter, the
   loader, the decoder lanes, the delay lines, the output and the bin
   statistics.

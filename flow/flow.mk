@@ -40,9 +40,9 @@ define stage
 endef
 
 .PHONY: synth-ch floorplan-ch macros-ch pins-ch pdn-ch scan-ch global-place-ch place-ch views-ch \
-  cts-ch cts-repair-ch global-route-ch route-ch final-ch views-cts-ch \
+  cts-ch cts-repair-ch global-route-ch route-ch eco-ch final-ch views-cts-ch \
   synth-top floorplan-top pins-top pdn-top scan-top global-place-top place-top ir-trial \
-  cts-top cts-repair-top global-route-top route-top final-top views-top \
+  cts-top cts-repair-top global-route-top route-top eco-top final-top views-top \
   check-floorplan check-floorplan-final early-ch early-top ci-flow clean-flow picture-ch picture-top picture-routed-ch
 
 
@@ -78,6 +78,7 @@ $(eval $(call content_stamp,ch_cts,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/
 $(eval $(call content_stamp,ch_cts_repair,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/cts_repair.tcl))
 $(eval $(call content_stamp,ch_global_route,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/global_route.tcl))
 $(eval $(call content_stamp,ch_detail_route,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/detail_route.tcl))
+$(eval $(call content_stamp,ch_eco,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/$(CH)/eco_settings.tcl flow/common/eco.tcl))
 $(eval $(call content_stamp,ch_final,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/final.tcl))
 $(eval $(call content_stamp,ch_views,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/views.tcl constraints/$(CH).sdc))
 $(eval $(call content_stamp,top_views,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/views.tcl constraints/$(TOP).sdc))
@@ -92,6 +93,7 @@ $(eval $(call content_stamp,top_cts,$(TOP_TCL) flow/$(TOP)/route_settings.tcl fl
 $(eval $(call content_stamp,top_cts_repair,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/cts_repair.tcl))
 $(eval $(call content_stamp,top_global_route,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/global_route.tcl))
 $(eval $(call content_stamp,top_detail_route,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/detail_route.tcl))
+$(eval $(call content_stamp,top_eco,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/$(TOP)/eco_settings.tcl flow/common/eco.tcl))
 $(eval $(call content_stamp,top_final,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/final.tcl))
 
 # The top depends on the content of the partition's views, so that views
@@ -156,8 +158,15 @@ route-ch: $(CH_BUILD)/12_detail_route.odb
 $(CH_BUILD)/12_detail_route.odb: $(CH_BUILD)/11_global_route.odb $(STAMPS)/ch_detail_route.sha
 	$(call stage,$(CH),$(CH_BUILD),flow/common/detail_route.tcl,12_detail_route)
 
+# Hold, slew, clock leaves and late netlist patches on the routed database.
+eco-ch: $(CH_BUILD)/12_eco.odb
+$(CH_BUILD)/12_detail_route.spef: $(CH_BUILD)/12_detail_route.odb
+	$(call stage,$(CH),$(CH_BUILD),flow/common/extract.tcl,12_extract,EXTRACT_SOURCE=$< EXTRACT_SPEF=$@)
+$(CH_BUILD)/12_eco.odb: $(CH_BUILD)/12_detail_route.odb $(CH_BUILD)/12_detail_route.spef $(STAMPS)/ch_eco.sha
+	$(call stage,$(CH),$(CH_BUILD),flow/common/eco.tcl,12_eco)
+
 final-ch: $(CH_BUILD)/final.gds
-$(CH_BUILD)/13_final.odb: $(CH_BUILD)/12_detail_route.odb $(STAMPS)/ch_final.sha
+$(CH_BUILD)/13_final.odb: $(CH_BUILD)/12_eco.odb $(STAMPS)/ch_final.sha
 	$(call stage,$(CH),$(CH_BUILD),flow/common/final.tcl,13_final)
 $(CH_BUILD)/final.gds: $(CH_BUILD)/13_final.odb
 	$(call gds,$(CH_BUILD),$(CH),$(MACRO_LEFS),)
@@ -254,7 +263,13 @@ $(TOP_BUILD)/12_detail_route.odb: $(TOP_BUILD)/11_global_route.odb $(STAMPS)/top
 	$(call stage,$(TOP),$(TOP_BUILD),flow/common/detail_route.tcl,12_detail_route,PARTITION_VIEWS=$(CH_CTS_VIEWS))
 
 final-top: $(TOP_BUILD)/final.gds
-$(TOP_BUILD)/13_final.odb: $(TOP_BUILD)/12_detail_route.odb $(STAMPS)/top_final.sha
+eco-top: $(TOP_BUILD)/12_eco.odb
+$(TOP_BUILD)/12_detail_route.spef: $(TOP_BUILD)/12_detail_route.odb
+	$(call stage,$(TOP),$(TOP_BUILD),flow/common/extract.tcl,12_extract,PARTITION_VIEWS=$(CH_CTS_VIEWS) EXTRACT_SOURCE=$< EXTRACT_SPEF=$@)
+$(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/12_detail_route.odb $(TOP_BUILD)/12_detail_route.spef $(STAMPS)/top_eco.sha
+	$(call stage,$(TOP),$(TOP_BUILD),flow/common/eco.tcl,12_eco,PARTITION_VIEWS=$(CH_CTS_VIEWS))
+
+$(TOP_BUILD)/13_final.odb: $(TOP_BUILD)/12_eco.odb $(STAMPS)/top_final.sha
 	$(call stage,$(TOP),$(TOP_BUILD),flow/common/final.tcl,13_final,PARTITION_VIEWS=$(CH_CTS_VIEWS))
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/13_final.odb $(CH_BUILD)/final.gds
 	$(call gds,$(TOP_BUILD),$(TOP),$(MACRO_LEFS) $(CH_VIEWS)/$(CH).lef,$(CH_BUILD)/final.gds)

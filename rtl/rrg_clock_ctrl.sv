@@ -74,7 +74,10 @@ module rrg_clock_ctrl (
   end
 
   // ROOT GATE
-  assign root_enable = !gate_closed || gate_force;
+  // The reset pin opens the gate directly: gate_force follows it one edge
+  // late, and a gate that powers up closed would otherwise miss the first
+  // reset edge of the registers behind it.
+  assign root_enable = !gate_closed || gate_force || !rst_n;
 
   rrg_clock_gate u_root_gate (
     .clk     (clk),

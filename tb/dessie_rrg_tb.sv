@@ -242,6 +242,26 @@ module dessie_rrg_tb;
     return start + 128 + (iterations + 1) * iteration_bound * 5 / 4 + 256;
   endfunction
 
+  // DESIGN ASSERTIONS
+  // The power-up state is arbitrary, so the design's assertions stay off until rst_n has been
+  // sampled low on four edges. By then it has passed the synchronizer, the channel reset
+  // register and the partition's functional reset register, and reset the units behind them.
+  localparam int ASSERT_RESET_EDGES = 4;
+
+  int core_reset_edges;
+
+  initial begin
+    $assertoff;
+    core_reset_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+    if (core_reset_edges == ASSERT_RESET_EDGES) begin
+      $asserton;
+    end
+  end
+
   // MONITOR
   always @(negedge clk) begin
     cycle++;

@@ -240,6 +240,26 @@ module rrg_channel_tb;
     end
   end
 
+  // DESIGN ASSERTIONS
+  // The power-up state is arbitrary, so the design's assertions stay off until rst_n has been
+  // sampled low on two edges. By then the pin has passed the functional reset register and
+  // reset the units behind it.
+  localparam int ASSERT_RESET_EDGES = 2;
+
+  int reset_low_edges;
+
+  initial begin
+    $assertoff;
+    reset_low_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_low_edges = rst_n ? 0 : reset_low_edges + 1;
+    if (reset_low_edges == ASSERT_RESET_EDGES) begin
+      $asserton;
+    end
+  end
+
   // MONITOR
   always @(posedge clk) begin
     logic alive;

@@ -1,6 +1,6 @@
 set lib_corner {SS FF}
 set clock_tree_built 1
-set input_db $::env(BUILD_DIR)/12_detail_route.odb
+set input_db $::env(BUILD_DIR)/12_eco.odb
 source $::env(PROJECT_ROOT)/flow/common/open.tcl
 source $project_root/flow/$design/route_settings.tcl
 set block [ord::get_db_block]

@@ -1,0 +1,277 @@
+set lib_corner {SS FF}
+set clock_tree_built 1
+set input_db $::env(BUILD_DIR)/12_detail_route.odb
+source $::env(PROJECT_ROOT)/flow/common/open.tcl
+source $project_root/flow/$design/route_settings.tcl
+source $project_root/flow/$design/eco_settings.tcl
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+if {[info exists routing_layer_adjustments]} {
+  dict for {layer adjustment} $routing_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# PARASITICS
+# From the routed database's own extraction (flow/common/extract.tcl). Nets
+# that the ECO changes are estimated from their global route.
+foreach corner $lib_corner {
+  read_spef -corner $corner $build_dir/12_detail_route.spef
+}
+est::set_parasitics_src detailed_routing
+report_placed_timing $build_dir/reports/eco.before
+report_hold_slack $build_dir/reports/eco.before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/eco.before.electrical.txt
+
+# PIN SIGNATURES
+# A net is rerouted when one of its pins is new, gone or moved.
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures $block]
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+set eco_log [open $build_dir/reports/eco.txt w]
+
+# FUNCTIONAL PATCH
+# The reset pin must open the root clock gate directly (rtl/rrg_clock_ctrl.sv).
+# A database placed from a netlist synthesized before that change gets the
+# term here, as an inverter and an OR gate in front of the gate's enable.
+# A netlist that already has it is left alone.
+if {[info exists eco_reset_gate]} {
+  set enable_pin [get_pins $eco_reset_gate/ENA]
+  set reset_port [get_ports rst_n]
+  set reaches 0
+  foreach start [get_fanin -to $enable_pin -flat -startpoints_only] {
+    if {[get_full_name $start] eq "rst_n"} {
+      set reaches 1
+    }
+  }
+  if {$reaches} {
+    puts $eco_log "reset patch: rst_n already reaches $eco_reset_gate/ENA"
+  } else {
+    set gate [$block findInst $eco_reset_gate]
+    set enable_iterm [$gate findITerm ENA]
+    set enable_net [$enable_iterm getNet]
+    set reset_net [[$block findBTerm rst_n] getNet]
+    set location [$gate getLocation]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] eco_reset_inv]
+    set or_gate [odb::dbInst_create $block [[ord::get_db] findMaster OR2x2_ASAP7_75t_R] eco_root_enable_or]
+    set reset_inverted [odb::dbNet_create $block eco_reset_inverted]
+    set root_enable [odb::dbNet_create $block eco_root_enable]
+    [$inverter findITerm A] connect $reset_net
+    [$inverter findITerm Y] connect $reset_inverted
+    [$or_gate findITerm A] connect $enable_net
+    [$or_gate findITerm B] connect $reset_inverted
+    $enable_iterm disconnect
+    $enable_iterm connect $root_enable
+    [$or_gate findITerm Y] connect $root_enable
+    foreach inst [list $inverter $or_gate] {
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+    }
+    set reaches 0
+    foreach start [get_fanin -to [get_pins $eco_reset_gate/ENA] -flat -startpoints_only] {
+      if {[get_full_name $start] eq "rst_n"} {
+        set reaches 1
+      }
+    }
+    if {!$reaches} {
+      error "reset patch: rst_n does not reach $eco_reset_gate/ENA"
+    }
+    puts $eco_log "reset patch: added eco_reset_inv and eco_root_enable_or at $location"
+  }
+}
+
+# CLOCK LEAVES
+# The tree builder clustered some leaves over more than 100 um (the output
+# stage's flops follow their pins along the edge). Sinks far from the leaf
+# driver get a buffer of their own, placed at their centre.
+proc clock_leaf_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer_master [[ord::get_db] findMaster $eco_clock_buffer]
+set split_count 0
+foreach net [get_nets clknet_*] {
+  set worst [clock_leaf_slew $net]
+  if {$worst <= $eco_clock_slew} {
+    continue
+  }
+  set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+  set driver_location [[[sta::sta_to_db_pin $driver] getInst] getLocation]
+  set groups [dict create]
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set location [[$iterm getInst] getLocation]
+    set dx [expr {abs([lindex $location 0] - [lindex $driver_location 0])}]
+    set dy [expr {abs([lindex $location 1] - [lindex $driver_location 1])}]
+    if {$dx + $dy < $eco_clock_reach * $dbu} {
+      continue
+    }
+    set key "[expr {[lindex $location 0] / ($eco_clock_group * $dbu)}] [expr {[lindex $location 1] / ($eco_clock_group * $dbu)}]"
+    dict lappend groups $key $iterm
+  }
+  set leaf_net [sta::sta_to_db_net $net]
+  dict for {key iterms} $groups {
+    if {[llength $iterms] < 2} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      set location [[$iterm getInst] getLocation]
+      incr sum_x [lindex $location 0]
+      incr sum_y [lindex $location 1]
+    }
+    set buffer [odb::dbInst_create $block $clock_buffer_master eco_clkbuf_$split_count]
+    set branch [odb::dbNet_create $block eco_clknet_$split_count]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    incr split_count
+  }
+  puts $eco_log [format "clock leaf %s: %.1f ps" [get_full_name $net] $worst]
+}
+puts $eco_log "clock buffers added: $split_count"
+
+# SLEW
+# repair_design needs global routes for the nets it rebuffers, which a
+# routed database no longer has (RSZ-0074). The driver of each net over the
+# slew limit is resized instead, to the strongest cell of its family, and
+# left free to move.
+proc strongest_in_family {master} {
+  if {![regexp {^(.*?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $master -> family suffix]} {
+    return $master
+  }
+  set best $master
+  set best_area 0
+  foreach lib_cell [get_lib_cells */${family}x*${suffix}] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${family}x\[0-9p\]+f?${suffix}\$" $name]} {
+      continue
+    }
+    set candidate [[ord::get_db] findMaster $name]
+    if {$candidate eq "NULL" || [string match *xp* $name]} {
+      continue
+    }
+    set area [expr {[$candidate getWidth] * [$candidate getHeight]}]
+    if {$area > $best_area} {
+      set best $name
+      set best_area $area
+    }
+  }
+  return $best
+}
+
+set resized {}
+set report [open $build_dir/reports/eco.before.electrical.txt]
+set section ""
+while {[gets $report line] >= 0} {
+  if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
+    continue
+  }
+  if {$section ni {slew capacitance} || ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $resized [$inst getName]]} {
+      continue
+    }
+    set stronger [strongest_in_family $master]
+    if {$stronger ne $master} {
+      replace_cell [get_cells [get_full_name [get_cells -of_objects $driver]]] [lindex [get_lib_cells */$stronger] 0]
+      $inst setPlacementStatus PLACED
+      puts $eco_log "resized [$inst getName]: $master -> $stronger ($section at $pin_name)"
+    } else {
+      puts $eco_log "no stronger cell for [$inst getName] ($master, $section at $pin_name)"
+    }
+    dict set resized [$inst getName] $stronger
+  }
+}
+close $report
+
+# HOLD
+# The edits above were made outside the resizer, which then refuses to run
+# (EST-0104) until the parasitics are estimated again. The extracted ones are
+# read back over the estimate, so only the changed nets keep estimates.
+estimate_parasitics -placement
+foreach corner $lib_corner {
+  read_spef -corner $corner $build_dir/12_detail_route.spef
+}
+est::set_parasitics_src detailed_routing
+report_hold_slack $build_dir/reports/eco.edited
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+detailed_placement
+check_placement -verbose
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# REROUTE
+set after [net_signatures $block]
+set rerouted 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts $eco_log "nets rerouted: $rerouted"
+close $eco_log
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+  incr rounds
+}
+check_antennas -report_file $build_dir/reports/eco_antennas.rpt
+
+save_db $build_dir/12_eco.odb

@@ -1,0 +1,13 @@
+# The reset pin into the root gate's enable (rtl/rrg_clock_ctrl.sv).
+set eco_reset_gate u_clock.u_root_gate.u_icg
+
+# Clock leaves over 65 ps at SS (about 54 ps at TT, against the 60 ps
+# limit) are split.
+set eco_clock_slew 65
+set eco_clock_reach 25
+set eco_clock_group 20
+set eco_clock_buffer BUFx4_ASAP7_75t_L
+
+# Hold is repaired to 5 ps, about what the top's flat timing loses inside a
+# block.
+set eco_hold_margin 5

@@ -50,7 +50,7 @@ the commit it ran on.
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table
-  (`doc/design_review.rst`, R1 to R16, S1 to S5, T1 to T9, C1 to C8),
+  (`doc/design_review.rst`, R1 to R16, S1 to S5, T1 to T9, C1 to C9),
   integration notes.
 - Bit-accurate model, code table and test vectors.
 - RTL of both levels at full size, 32 lanes; both self-checking benches pass
@@ -76,15 +76,18 @@ Closed:
 
 Open (each with its figure in `signoff/pending` where `signoff` checks it):
 
-- The partition's hold misses (5 endpoints, worst -5.6 ps) and slew misses
-  (52 pins at SS, worst 389.8 ps against 320 ps, on the BIST unit's nets
-  and the delay lines' scan enable) and clock slew at 10 pins of one leaf
-  in the output stage (77.5 ps at TT against 60 ps) need a scripted ECO on
-  the routed database, which is not written yet (r16).
-- Every gate-level run of the partition, BIST included, fails on the
-  synthesized and the final netlist from the all-ones start: `sp_bin_valid`
-  and `mbist_done` are high in the first cycle of reset (r16). The cause
-  is not yet found.
+- The partition's hold misses (5 endpoints, worst -5.6 ps), slew misses
+  (52 pins at SS, worst 389.8 ps against 320 ps) and clock slew at 10 pins
+  of one output-stage leaf (77.5 ps at TT against 60 ps) of r16 go to the
+  ECO stage on the routed database (`flow/common/eco.tcl`, `make eco-ch`),
+  whose first run had not finished at this commit.
+- Every gate-level run of r16 failed from the all-ones start. The cause is
+  in the RTL (design review C9): the root clock gate could power up closed
+  and opened one edge late, so five outputs were still high in the first
+  cycle of reset. The reset pin now enters the gate's enable directly;
+  `make power-up-ch` runs the benches from all-zeros and all-ones and
+  fails on the old clock control. The routed partition gets the same term
+  from the ECO stage; the gate-level runs on it are not yet repeated.
 - The top does not route yet. With M8 over the partitions a trial's
   overflow fell from 266,199 to 98,175 after two extra iterations, all of
   it in the spine's band between x = 300 and 800 um; the full global route
