@@ -45,7 +45,7 @@ r12   dessie_rrg   f854a71   global      stopped at extra  --        --        -
                              route       iteration 12;     (trial)
                                          trial at 0.05
                                          overflows
-r13   rrg_channel  f854a71   detailed    running; first    --        --        --    --        54396 --
+r13   rrg_channel  f854a71   detailed    running; first    --        --        --    --        54k  --
                              route,      pass ended at
                              first pass  38.7 GB
 r14   dessie_rrg   ae7dff4   global      M8 over the       --        --        --    98,175    --   --
@@ -65,6 +65,17 @@ r16   rrg_channel  ae7dff4   sign-off    LVS, equiv pass;  +142.0    0         -
                                          hold at 5
                                          endpoints, slew
                                          at 52 pins
+r17   rrg_channel  7bb887a   gate-level  fixed RTL's       --        --        --    --        --   --
+                             runs        synthesized
+                                         netlist, 10 of 10
+                                         tests from every
+                                         start
+r17   rrg_channel  7bb887a   ECO,        8 clock buffers,  --        --        +5.0  --        --   --
+                             placed      2 resized, 27
+                                         hold buffers;
+                                         route running
+r18   dessie_rrg   ae7dff4   global      scratch, 15th     --        --        --    2,779     --   --
+                             route       extra iteration   (cells)
 ===== ============ ========= =========== ================= ========= ========= ===== ========= ==== =========
 
 Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,
@@ -74,4 +85,5 @@ Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,
 ``r10_partition_designed_tree.rst``, ``r11_top_trunk.rst``,
 ``r12_top_global_route.rst``, ``r13_partition_detail_route.rst``,
 ``r14_top_global_route_m8.rst``, ``r15_partition_detail_route.rst``,
-``r16_partition_signoff.rst``.
+``r16_partition_signoff.rst``, ``r17_partition_eco.rst``,
+``r18_top_global_route_iterations.rst``.

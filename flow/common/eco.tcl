@@ -243,6 +243,12 @@ report_hold_slack $build_dir/reports/eco.edited
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 detailed_placement
 check_placement -verbose
+set changed_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend changed_insts $inst
+  }
+}
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -261,7 +267,54 @@ dict for {name pins} $after {
     incr rerouted
   }
 }
-puts $eco_log "nets rerouted: $rerouted"
+
+# A new or resized cell can take the access points that a neighbour's
+# routed pin used, and the router then stops on that pin (DRT-1231). The
+# nets of every cell within eco_neighbour_reach of a changed cell are
+# routed again too.
+set bucket [expr {int($eco_neighbour_reach * $dbu * 4)}]
+set grid [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend grid "[expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]" $inst
+}
+set reach [expr {int($eco_neighbour_reach * $dbu)}]
+set neighbour_nets [dict create]
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
+      if {![dict exists $grid "$bx $by"]} {
+        continue
+      }
+      foreach other [dict get $grid "$bx $by"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set neighbour_nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+}
+set neighbours 0
+dict for {name net} $neighbour_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr neighbours
+  }
+}
+puts $eco_log "nets rerouted: $rerouted, and $neighbours more beside [llength $changed_insts] changed cells"
+save_db $build_dir/12_eco_placed.odb
 close $eco_log
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1

@@ -8,3 +8,6 @@ set eco_clock_buffer BUFx4_ASAP7_75t_L
 # Hold is repaired to 5 ps, about what the top's flat timing loses inside a
 # block.
 set eco_hold_margin 5
+
+# Nets of cells this close to a changed cell are routed again.
+set eco_neighbour_reach 2.0

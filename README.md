@@ -14,14 +14,17 @@ the register port, page sequencing, threshold fit, table refresh and the
 ## Targets and results
 
 Nothing is signed off yet. The RTL was frozen at commit `26d80b8` and changed
-after the freeze only at commit `dbf15d6`, for the four-state check and
-review finding T9. The partition is routed clean, with GDS and its hand-off
-views, from the flow of commit `ae7dff4` (r15), and its full `signoff` run
-(r16) fails on five hold endpoints, on slew at 52 pins and on clock slew
-at 10 pins, which wait for a scripted ECO, and on its gate-level runs,
-which start with two outputs high in reset. The top is built through its clock tree and does not yet
-route (r14). Each figure names the run record in `runs/` that made it and
-the commit it ran on.
+after the freeze at commit `dbf15d6`, for the four-state check and review
+finding T9, and at commit `7bb887a`, where the reset pin opens the
+partition's root clock gate directly (review finding C9). The partition is
+routed clean, with GDS and its hand-off views, from the flow of commit
+`ae7dff4` (r15); its full `signoff` run (r16) failed on five hold
+endpoints, on slew at 52 pins, on clock slew at 10 pins and on its
+gate-level runs. The ECO stage that mends these on the routed database was
+still routing at this landing (r17), so the partition's figures below are
+still those of r16 unless a row says otherwise. The top is built through
+its clock tree and does not yet route (r14, r18). Each figure names the run
+record in `runs/` that made it and the commit it ran on.
 
 | Target | Specification | `rrg_channel` | `dessie_rrg` | Source |
 |---|---|---|---|---|
@@ -42,8 +45,8 @@ the commit it ran on.
 | Scan shift | every chain | 4 chains through 19 lockup latches, with the top | 34 of 34 chains, 665 lockup latches, placed database | `make scan-shift-top` |
 | Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | own drop on the routed database at 1.25 x (124.0 mW, every pin annotated): 2.36 mV VDD (0.34%), 2.08 mV VSS (0.30%), fed at its M6 pins; not yet in place (`ae7dff4`, r16) | grid-only trial 0.71% VDD, 0.60% VSS at 1.0 x | r02 |
 | Idle cell power | 15% of full load | 3.14% of the block's virus power (top and eight partitions, clock tree in), on the first pass's clock-tree databases (RTL `26d80b8`) | same figure | `make idle-power` |
-| BIST on the final netlist | pass | fails in `signoff` gatesim with every other netlist run, from the all-ones start (`ae7dff4`) | passes on the RTL | r16 |
-| DRC, LVS, GDS, hand-off views | clean | router clean (0 violations), antennas 0, `signoff` LVS PASS, equivalence PASS; GDS and views built; `signoff` DRC not finished at this landing (`ae7dff4`) | not run | r15, r16 |
+| BIST on the final netlist | pass | the synthesized netlist of the fixed RTL passes every `signoff` gate-level run, BIST included, from every start (10 of 10 tests, `7bb887a`); the routed netlist of r15 still fails from all ones, and its ECO was not finished | passes on the RTL | r16, r17 |
+| DRC, LVS, GDS, hand-off views | clean | router clean (0 violations), antennas 0, `signoff` LVS PASS, equivalence PASS; GDS and views built (`ae7dff4`); `signoff` DRC stopped after 68 of 98 windows with 309 counted markers, all at window cuts, and 0 when each marked window is checked again from the full GDS (`make drc-windows-ch`) | not run | r15, r16 |
 
 ## Status
 
@@ -73,28 +76,46 @@ Closed:
   partition passes LVS, equivalence with the synthesized netlist and the
   RTL, structure, placement, grid, crossings, parasitics, corners, macros
   power and the constraint checks (sdc, constrained, exceptions).
+- Review finding C9: the reset pin opens the partition's root clock gate
+  directly, so the outputs are low from the first cycle of reset even when
+  the gate powers up closed. `make power-up-ch` and `make power-up-top` run
+  the RTL benches from all-zeros and all-ones (8 of 8 and 6 of 6 pass;
+  the partition's all-ones runs fail with the old clock control), and the
+  synthesized netlist of the fixed RTL passes all 10 gate-level tests of
+  `signoff` from every start (r17).
+- The ECO stage on the routed database (`make eco-ch`): the reset term at
+  the root gate where the netlist predates it, splits of stretched clock
+  leaves, resizing of the drivers over the slew limit, and hold repair,
+  followed by an incremental route. Extraction runs in a session of its
+  own because it rewrites the wires that it reads (r17).
 
 Open (each with its figure in `signoff/pending` where `signoff` checks it):
 
-- The partition's hold misses (5 endpoints, worst -5.6 ps), slew misses
-  (52 pins at SS, worst 389.8 ps against 320 ps) and clock slew at 10 pins
-  of one output-stage leaf (77.5 ps at TT against 60 ps) of r16 go to the
-  ECO stage on the routed database (`flow/common/eco.tcl`, `make eco-ch`),
-  whose first run had not finished at this commit.
-- Every gate-level run of r16 failed from the all-ones start. The cause is
-  in the RTL (design review C9): the root clock gate could power up closed
-  and opened one edge late, so five outputs were still high in the first
-  cycle of reset. The reset pin now enters the gate's enable directly;
-  `make power-up-ch` runs the benches from all-zeros and all-ones and
-  fails on the old clock control. The routed partition gets the same term
-  from the ECO stage; the gate-level runs on it are not yet repeated.
-- The top does not route yet. With M8 over the partitions a trial's
-  overflow fell from 266,199 to 98,175 after two extra iterations, all of
-  it in the spine's band between x = 300 and 800 um; the full global route
-  with M7 and M8 derated less was still in its extra iterations, slowing
-  from 2 to over 10 minutes each, at this landing (r14). If the router does
-  not clear the band, the per-channel register blocks must stand beside
-  their columns, or the spine's hub be split, which changes the RTL.
+- The partition's ECO (r17): 8 clock buffers on 6 stretched clock nets,
+  2 drivers resized for slew, 27 hold buffers (flow estimate: hold +5.0
+  ps), and the reset term at the root gate. Its first full route stopped
+  on a pin without access point (DRT-1231) in its third pass; the second,
+  which also reroutes the nets of every cell within 2 um of a changed cell,
+  was still routing at this landing. Until it ends and `signoff` runs on
+  its GDS, the hold, slew, clock slew and gate-level rows of r16 stay open.
+- `signoff`'s drc check is wrong for this layout (a `tool:` row): its
+  windows keep whole shapes that touch them, so markers appear at the cut.
+  All 309 counted markers of r16's 68 finished windows (GCUT.AUX.1 208,
+  M4.W.5 60, M2.A.1 15, V1.M2.EN.2 14, M3.W.1 4, M3.A.1 4, M1.A.1 4) are
+  0 when `make drc-windows-ch` cuts each marked window again from the full
+  GDS with real clipping and a 2 um halo and runs the same deck. The other
+  30 windows were not reached, and the drc of the layout after the ECO was
+  not run.
+- The top does not route yet. The spine's band, 21.6 um high, has about
+  1,650 horizontal tracks before derating, and 1,260 nets cross the die's
+  middle, so about half of the long nets must climb to M8 over the
+  partitions. The router finds that room only in its extra iterations: a
+  scratch run went from 15,241 of overflow at the fifth to 4,550 at the
+  tenth and 2,779 at the fifteenth, each iteration slower than the last
+  (r18). Next: more iterations and time for the top's global route, or
+  less traffic across the middle (the register blocks of channels 0 and 4
+  sit 100 um east of their column, and the register file's hub and the
+  threshold fit sit east of the middle).
 - The spine's registers spread over 218 ps at the top, and the spine runs at
   1.15 ns of latency behind the 662 ps trunk (r11).
 - The partition still takes 7,527 hold buffers, half the first pass's, not
@@ -103,12 +124,10 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   whose neighbours hang on different clock leaves (r15).
 - IR in place, idle power and flat timing wait for the routed top. The
   partition's own drop on its routed database, fed at its M6 pins at 1.25
-  times the virus load, is 2.36 mV on VDD and 2.08 mV on VSS (r16). The DRC
-  check of the partition's `signoff` run had not finished at this landing;
-  its routing check passes, and its IR check with ideal supplies at the M6
-  pins.
+  times the virus load, is 2.36 mV on VDD and 2.08 mV on VSS (r16).
 - Mutants that survive the benches (the bars are met; `make function-top`
-  and `make function-ch` on `36d8203`): 27 of 30 and 16 of 20 are caught at
+  and `make function-ch` on `36d8203`, and again with the same counts and
+  survivors on `7bb887a`): 27 of 30 and 16 of 20 are caught at
   the top, 27 of 30 and 17 of 20 in the partition. The top bench now
   catches one partition's root gate enable stuck at 1, since the two
   partitions of a column must take beats again in the same cycle after an
@@ -123,15 +142,16 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   correct at the step that uses it, one equivalent load, and one stray
   count that the next codeword clears. Between two runs on the same RTL
   the tool drew one different control mutant at the top.
-- CI took 42 minutes in its last run (2,553 s), over the 20-minute aim.
-  It now runs four lanes side by side instead of two (design review C8);
-  its time in CI is not yet measured.
+- CI took 30 minutes (1,828 s) in four lanes side by side at `5444b48`,
+  down from 42 in two, and still over the 20-minute aim (design review
+  C8). The power-up checks add about 3 minutes to the top's function lane.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model's
-tests, checks that the generated files are current, runs `signoff` on the
-RTL and benches of both levels (design, bench, mutants and, since the RTL
+tests, checks that the generated files are current, runs the benches of
+both levels from all-zeros and all-ones, runs `signoff` on the RTL and
+benches of both levels (design, bench, mutants and, since the RTL
 freeze, coverage), takes the partition through global placement
 and holds it to the floorplan and scan targets, and runs `signoff run --early`
 on both levels. Four lanes run side by side: the function checks of each
@@ -146,8 +166,11 @@ checkout is reused where it is still current.
 |---|---|
 | `make ci` | Everything above, with a `N passed, N failed` summary |
 | `make place-ch`, `make place-top` | Flow through detailed placement, into `build/` |
+| `make eco-ch`, `make eco-top` | ECO on the routed database: late netlist patch, clock leaves, slew drivers, hold |
 | `make final-ch`, `make final-top` | Flow to the routed database and GDS |
 | `make views-ch`, `make views-top` | Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make power-up-ch`, `make power-up-top` | RTL benches from all-zeros and all-ones register state |
+| `make drc-windows-ch` | Each window that `signoff`'s drc marked, checked again from the full GDS with a halo |
 | `make slvt-share`, `make check-top-floorplan`, `make flat-timing` | The project's own checks on the sign-off runs' layouts |
 | `make ir-trial` | Grid-only IR trial of the top at the estimated virus power |
 | `make signoff` | Both levels to GDS and views, `signoff` on each, then the own checks |
