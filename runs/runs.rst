@@ -74,8 +74,9 @@ r17   rrg_channel  7bb887a   ECO,        8 clock buffers,  --        --        +
                              placed      2 resized, 27
                                          hold buffers;
                                          route running
-r18   dessie_rrg   ae7dff4   global      scratch, 15th     --        --        --    2,779     --   --
-                             route       extra iteration   (cells)
+r18   dessie_rrg   ae7dff4   global      scratch, 20th     --        --        --    3,988     --   --
+                             route       extra iteration,  (cells)
+                                         stalled
 ===== ============ ========= =========== ================= ========= ========= ===== ========= ==== =========
 
 Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,

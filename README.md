@@ -108,14 +108,14 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   not run.
 - The top does not route yet. The spine's band, 21.6 um high, has about
   1,650 horizontal tracks before derating, and 1,260 nets cross the die's
-  middle, so about half of the long nets must climb to M8 over the
-  partitions. The router finds that room only in its extra iterations: a
-  scratch run went from 15,241 of overflow at the fifth to 4,550 at the
-  tenth and 2,779 at the fifteenth, each iteration slower than the last
-  (r18). Next: more iterations and time for the top's global route, or
-  less traffic across the middle (the register blocks of channels 0 and 4
-  sit 100 um east of their column, and the register file's hub and the
-  threshold fit sit east of the middle).
+  middle, so what the band cannot carry must climb to M8 over the
+  partitions. The router finds that room only in its extra iterations, and
+  then stalls: a scratch run went from 15,241 of overflow at the fifth to
+  2,779 at the fifteenth and back up to 3,988 at the twentieth (r18). Most
+  nets across the middle stay inside one unit that the placer packed there
+  (the band is about 50% full from x = 200 to 900 um and nearly empty at
+  its ends, 37% on average). Next: place the top with a density target
+  near 37% and the placer's routability mode, judged at the same trial.
 - The spine's registers spread over 218 ps at the top, and the spine runs at
   1.15 ns of latency behind the 662 ps trunk (r11).
 - The partition still takes 7,527 hold buffers, half the first pass's, not
