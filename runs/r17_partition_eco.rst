@@ -1,9 +1,10 @@
 r17: partition reset fix and ECO on the routed database
 =======================================================
 
-Run on the routed partition of r15 with the flow of commit ``7bb887a``:
-``flow/common/eco.tcl`` on ``12_detail_route.odb`` at 8 threads, then
-``make views-ch`` (fill, extraction, GDS, views).
+Run on the routed partition of r15 with the flow of commit ``c53a718``:
+``flow/common/eco.tcl`` on ``12_detail_route.odb`` at 8 threads. The
+gate-level runs of the fixed RTL's synthesized netlist are
+``signoff run signoff/rrg_channel.toml --only gatesim`` at ``7bb887a``.
 
 Gate-level failure
 ------------------
@@ -49,6 +50,9 @@ Clock leaves split (buffers added)  --          6 nets (8)
 Drivers resized for slew            --          2
 Hold buffers added                  --          27
 Hold WNS SS / FF (flow, ps)         -6.3 / -2.3 +5.0 (estimate)
+Nets rerouted                       --          91, and 3,301
+                                                beside the 45
+                                                changed cells
 =================================== =========== ===========
 
 The leaf of ``u_output.sp_dec_data[4]`` had sinks from x = 61 to 174 um
@@ -73,4 +77,18 @@ Extraction rewrites the wires that it reads, so it runs in a session of its
 own (``flow/common/extract.tcl``) and the ECO session reads its SPEF.
 
 The incremental route loads the whole block: 42 to 45 GB in each pass, and
-about 35 minutes a pass at 8 threads, with the machine swapping.
+about 35 minutes a pass at 8 threads, with the machine swapping. The
+second run's first pass ended with 5,616 violations, against 494 in the
+first run, since it reroutes 37 times as many nets, and its second pass
+stood at 4,168 halfway through when it was stopped, since it could not end
+before this landing. The edited and legalized database before routing is
+kept in the build folder (``12_eco_placed.odb``), not in the repository.
+
+Not done
+--------
+
+* The ECO's route, fill, GDS and views, and ``signoff`` on the patched
+  layout. The hold, slew, clock slew and gate-level rows of r16 stay open.
+* The next run should give the route every core (its memory does not
+  depend on the thread count) and try a smaller neighbour reach, or keep
+  the reach at the cells whose masters changed.

@@ -56,10 +56,46 @@ band to about 50% from x = 200 to 900 um and left its ends almost empty
 (1 to 19% below x = 150 um and above x = 950 um), while the band's cells
 would fill it to 37% if spread evenly.
 
+Placement trials
+----------------
+
+Each trial placed the scan database again (the flow's placement script,
+changed only where the table says) and ran the router with two extra
+iterations on the legalized result, before the clock tree. The first row
+is the present placement through the same trial. The last row ran the
+floorplan again with rows in the three channels between the partition
+columns (tap cell halo 0.54 um instead of half the channel), then the
+flow's pin, grid, scan and placement stages unchanged; its setup figure
+is after the placement stage's repair, the others' before it (the
+present placement's is -199.0 ps after).
+
+=============================== ============ ========== ===========
+Placement                       Overflow     Demand     Setup after
+                                                        placement
+=============================== ============ ========== ===========
+density 0.6 (present)           36,188       1,754,302  -476.4 ps
+density 0.6, routability mode   35,336       1,879,314  -549.7 ps
+density 0.5                     55,021       1,863,672  -506.4 ps
+density 0.4, routability mode   964,893      5,243,286  -3,106.9 ps
+density 0.6, rows in channels   29,946       1,656,987  -2.7 ps
+=============================== ============ ========== ===========
+
+Neither mode helps. At 0.5 the band holds as much as before (7,707 um2 of
+cells between y = 175 and 210 um, against 7,659) and the nets are longer,
+and at 0.4 the placer puts 1,108 um2 of the spine's cells into the rows
+along the die's north and south edges, which sends their nets across the
+partitions.
+
 Open
 ----
 
-More iterations will not clear the band. The next run places the top with
-a density target near the band's 37% and the placer's routability mode,
-so that the cells spread to the band's ends and the crowded bins are
-inflated, and judges the result by the same two-iteration trial as r14.
+More iterations and a looser placement will not clear the band. Rows in
+the channels between the columns take about 340 um2 of cells out of the
+band's height (7,321 um2 left in it against 7,659), cut the trial's
+overflow by 17% and its demand by 6%, and the placement then closes setup
+to -2.7 ps. That is not yet enough on its own.
+The next step is to adopt the channel rows (the plan, the floorplan check
+and the grid change with them) and run the top's global route with them,
+and if the band still overflows, to move logic out of it: the register
+file's per-channel blocks and the threshold fit are the largest units in
+its middle.

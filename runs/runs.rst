@@ -77,6 +77,9 @@ r17   rrg_channel  7bb887a   ECO,        8 clock buffers,  --        --        +
 r18   dessie_rrg   ae7dff4   global      scratch, 20th     --        --        --    3,988     --   --
                              route       extra iteration,  (cells)
                                          stalled
+r18   dessie_rrg   ae7dff4   placement   rows in channels; -2.7      --        --    29,946    --   --
+                             trial       two-iteration
+                                         route
 ===== ============ ========= =========== ================= ========= ========= ===== ========= ==== =========
 
 Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,

@@ -20,9 +20,9 @@ partition's root clock gate directly (review finding C9). The partition is
 routed clean, with GDS and its hand-off views, from the flow of commit
 `ae7dff4` (r15); its full `signoff` run (r16) failed on five hold
 endpoints, on slew at 52 pins, on clock slew at 10 pins and on its
-gate-level runs. The ECO stage that mends these on the routed database was
-still routing at this landing (r17), so the partition's figures below are
-still those of r16 unless a row says otherwise. The top is built through
+gate-level runs. The ECO stage that mends these on the routed database did
+not finish its route before this landing (r17), so the partition's figures
+below are still those of r16 unless a row says otherwise. The top is built through
 its clock tree and does not yet route (r14, r18). Each figure names the run
 record in `runs/` that made it and the commit it ran on.
 
@@ -96,8 +96,10 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   ps), and the reset term at the root gate. Its first full route stopped
   on a pin without access point (DRT-1231) in its third pass; the second,
   which also reroutes the nets of every cell within 2 um of a changed cell,
-  was still routing at this landing. Until it ends and `signoff` runs on
-  its GDS, the hold, slew, clock slew and gate-level rows of r16 stay open.
+  had 4,168 violations halfway through its second pass and was stopped,
+  since it could not end before this landing. Until the ECO is routed and
+  `signoff` runs on its GDS, the hold, slew, clock slew and gate-level rows
+  of r16 stay open.
 - `signoff`'s drc check is wrong for this layout (a `tool:` row): its
   windows keep whole shapes that touch them, so markers appear at the cut.
   All 309 counted markers of r16's 68 finished windows (GCUT.AUX.1 208,
@@ -114,8 +116,13 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   2,779 at the fifteenth and back up to 3,988 at the twentieth (r18). Most
   nets across the middle stay inside one unit that the placer packed there
   (the band is about 50% full from x = 200 to 900 um and nearly empty at
-  its ends, 37% on average). Next: place the top with a density target
-  near 37% and the placer's routability mode, judged at the same trial.
+  its ends, 37% on average). Placement trials judged by a two-iteration
+  route: the placer's routability mode and lower density targets do not
+  help (35,336 and 55,021 against 36,188; at 0.4 the cells spill to the
+  die's edge rows), while rows in the three channels between the columns
+  cut the overflow by 17% (29,946) and close setup after placement to
+  -2.7 ps. Next: adopt the channel rows and route again, then move logic
+  out of the band's middle if it still overflows.
 - The spine's registers spread over 218 ps at the top, and the spine runs at
   1.15 ns of latency behind the 662 ps trunk (r11).
 - The partition still takes 7,527 hold buffers, half the first pass's, not
