@@ -80,7 +80,9 @@ Closed:
   directly, so the outputs are low from the first cycle of reset even when
   the gate powers up closed. `make power-up-ch` and `make power-up-top` run
   the RTL benches from all-zeros and all-ones (8 of 8 and 6 of 6 pass;
-  the partition's all-ones runs fail with the old clock control), and the
+  the partition's all-ones runs fail with the old clock control, while the
+  top's pass with it too, since a partition's `bist_hold` powers up high
+  there and forces its gates open), and the
   synthesized netlist of the fixed RTL passes all 10 gate-level tests of
   `signoff` from every start (r17).
 - The ECO stage on the routed database (`make eco-ch`): the reset term at
