@@ -89,6 +89,9 @@ Not done
 
 * The ECO's route, fill, GDS and views, and ``signoff`` on the patched
   layout. The hold, slew, clock slew and gate-level rows of r16 stay open.
+* The stage has not run at the top (``make eco-top``), nor on a database
+  whose netlist already has the reset term, where it must leave the root
+  gate alone.
 * The next run should give the route every core (its memory does not
   depend on the thread count) and try a smaller neighbour reach, or keep
   the reach at the cells whose masters changed.
