@@ -4,7 +4,7 @@ JOBS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 
-.PHONY: all model cases check-generated test-model function-ch function-top unit-decoder ci signoff
+.PHONY: all model cases check-generated test-model function-ch function-top unit-decoder unit-spine ci signoff
 
 all: ci
 
@@ -47,6 +47,16 @@ unit-decoder:
 	  -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(BUILD)/unit/compile.log
 	$(BUILD)/unit/obj/Vrrg_decoder_tb | tee $(BUILD)/unit/run.log
 	grep -q "^PASS" $(BUILD)/unit/run.log
+
+unit-spine:
+	mkdir -p $(BUILD)/unit_spine
+	verilator --binary --timing --assert -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+	  --top-module rrg_spine_bus_tb -Mdir $(BUILD)/unit_spine/obj \
+	  rtl/rrg_clock_gate.sv rtl/rrg_sp_narrow.sv rtl/rrg_sp_widen.sv rtl/rrg_sp_table_tx.sv rtl/rrg_sp_table_rx.sv \
+	  tb/unit/rrg_spine_bus_tb.sv \
+	  -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(BUILD)/unit_spine/compile.log
+	$(BUILD)/unit_spine/obj/Vrrg_spine_bus_tb | tee $(BUILD)/unit_spine/run.log
+	grep -q "^PASS" $(BUILD)/unit_spine/run.log
 
 -include flow/flow.mk
 -include scripts/*.mk

@@ -34,6 +34,7 @@ function_lane() {
 }
 
 top_function_lane() {
+  step unit_spine make unit-spine
   step power_up_dessie_rrg make power-up-top
   step signoff_dessie_rrg make function-top
 }

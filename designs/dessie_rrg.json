@@ -26,6 +26,10 @@
     "rtl/rrg_channel.sv",
     "rtl/rrg_pipe_stage.sv",
     "rtl/rrg_sp_delay.sv",
+    "rtl/rrg_sp_narrow.sv",
+    "rtl/rrg_sp_widen.sv",
+    "rtl/rrg_sp_table_tx.sv",
+    "rtl/rrg_sp_table_rx.sv",
     "rtl/rrg_divider.sv",
     "rtl/rrg_thresh_fit.sv",
     "rtl/rrg_table_refresh.sv",

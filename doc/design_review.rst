@@ -8,8 +8,9 @@ design's own hazards. Each row below is a fault that a case shows, with the
 fix and the test or run that covers it. Rows R1 to R16 come from the review
 before design work, rows S1 to S5 from a second pass over the revised plan,
 rows T1 to T8 came up while the specification was written, T9 in the
-first full pass, C1 to C8 from the results of that pass, and C9 from the
-first gate-level runs of the routed partition.
+first full pass, C1 to C8 from the results of that pass, C9 from the
+first gate-level runs of the routed partition, and C10 from the top's
+global routes.
 
 A finding is serious when its case loses or corrupts data, hangs a port or
 misses a target, and minor otherwise. Bench runs are named by their
@@ -452,3 +453,22 @@ for the top.
        since the power-up state is arbitrary.
      - ``make power-up-ch`` (fails on the old clock control), gate-level
        runs in ``signoff``
+   * - C10
+     - The spine's buses do not fit the spine's band.
+     - The outline frozen at the RTL freeze leaves a band of 21.6 um between
+       the partition rows and no channels beside it, and M8 carries only the
+       supply. The band has about 1,000 horizontal tracks on M2, M4 and M6
+       at the router's derating, and west of ``u_ch3`` and ``u_ch7`` six
+       channels' buses passed at 194 wires each, about 1,160 wires before
+       any local wiring. The top's global route overflowed (266,199 in a
+       two-iteration trial on M2 to M7), and routing on M8 broke the
+       requirements.
+     - Serious
+     - Decoded words cross the spine in four 18-bit beats and the selected
+       table one entry a cycle, which brings a channel to 110 wires and the
+       busiest cut to about 660. A codeword's output and the load beside it
+       take 512 cycles instead of 128, and a new table reaches the
+       partition at most 22 cycles after the register file holds it. The
+       partition is unchanged.
+     - ``make unit-spine``, ``dessie_rrg_tb`` (every run), the top's global
+       route

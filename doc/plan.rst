@@ -535,13 +535,13 @@ the south edge, both on M5.
 Top
 ~~~
 
-The die is about 1,080 x 400 um:
+The die is 1,117.152 x 384.480 um, frozen at the RTL freeze:
 
-* Across, from the west, a 7 um margin, four partitions of 255 um with three
-  12 um channels between them, and a 17 um margin.
-* Up, from the south, an 8 um margin, the south row (170 um), a 12 um channel,
-  the spine (20 um), a 12 um channel, the north row (170 um) and an 8 um
-  margin.
+* Across, from the west, a 2.176 um margin, four partitions of 269.136 um at
+  a pitch of 281.088 um (a whole number of M7 tracks), so three channels of
+  11.952 um, and a 2.576 um margin.
+* Up, from the south, a 2.16 um margin, the south row (179.28 um), the spine
+  (21.6 um), the north row (179.28 um) and a 2.16 um margin.
 
 The north row holds ``u_ch0`` to ``u_ch3`` from west to east in R0, with
 their outer edges toward the die's north edge. The south row holds ``u_ch4``
@@ -557,13 +557,31 @@ the south. The spine runs east to west between the rows.
 * Signals route up to M7, over the partitions too. M8 and M9 carry only the
   supply.
 
-Each channel's buses run to the east end on their own, 64 wires of
-configuration, 57 of reports and 73 of decoded words, about 194 in all. West of
-``u_ch3`` and ``u_ch7`` six channels pass, about 1,160 wires. The spine's
-20 um give only about 730 horizontal tracks on M4 and M6, so these buses also
-use the 12 um channels on either side of the spine, which bring the M4 and M6
-tracks to about 1,600. At 73% of those tracks this is the top's main routing
-risk, and the top's global routing must show no overflow there.
+Each channel's buses run to the east end on their own, and with M8 kept for
+the supply every east-west wire stays in the spine's band. At full width a
+channel needed 64 wires of configuration, 57 of reports and 73 of decoded
+words, and west of ``u_ch3`` and ``u_ch7`` six channels passed, about 1,160
+wires. The 21.6 um band has about 600 M2, 450 M4 and 330 M6 tracks, of which
+M2 also serves the cells' pins, so about 1,000 remain at the router's 0.25
+derating. The frozen outline left no room for the channels along the spine
+that the first floorplan had, so the spine buses are narrowed instead:
+
+* A decoded word (71 bits with its status and ``last``) crosses the spine in
+  four beats of 18 bits, with valid and ready (``rrg_sp_narrow`` beside the
+  partition, ``rrg_sp_widen`` at the east end). A channel then sends a word
+  every four cycles, so a codeword's output takes 512 cycles and the load
+  that runs with it stalls for the same time, about 4% of a ten-iteration
+  codeword at 32 lanes.
+* The selected table (40 bits) crosses one entry a cycle, with valid and
+  ``last``, whenever it differs from the copy last sent (``rrg_sp_table_tx``
+  and ``rrg_sp_table_rx``). The partition's copy is updated whole once the
+  last entry arrives, so a load never sees a mix of two tables. A new table
+  reaches the partition at most 22 cycles after the register file holds it.
+
+A channel then takes 31 wires of configuration, 57 of reports, 20 of words
+and 2 of BIST status, 110 in all, and about 660 wires pass west of ``u_ch3``
+and ``u_ch7``. This is still the top's main routing risk, and its global
+route must show no overflow in the band.
 
 Supply grid
 ~~~~~~~~~~~

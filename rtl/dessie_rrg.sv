@@ -89,6 +89,11 @@ module dessie_rrg
 );
 
   localparam int WORD_WIDTH = 6 + 1 + 64;  // status, last, decoded word
+  localparam int WORD_BEATS = 4;          // spine beats per decoded word
+  localparam int BEAT_WIDTH = (WORD_WIDTH + WORD_BEATS - 1) / WORD_BEATS;
+
+  // Table entries reset to +7, +5, +3, +1, -1, -3, -5, -7
+  localparam logic [39:0] TABLE_RESET = {5'h17, 5'h15, 5'h13, 5'h11, 5'h01, 5'h03, 5'h05, 5'h07};
 
   // PARTITION SIDE
   logic [CHANNELS-1:0]        port_reset_n;
@@ -100,6 +105,9 @@ module dessie_rrg
   logic [CHANNELS-1:0]        partition_force;
   logic [CHANNELS-1:0][1:0]   partition_min_sum_offset;
   logic [CHANNELS-1:0][39:0]  partition_table;
+  logic [CHANNELS-1:0]        partition_table_valid;
+  logic [CHANNELS-1:0]        partition_table_last;
+  logic [CHANNELS-1:0][4:0]   partition_table_entry;
   logic [CHANNELS-1:0]        partition_park;
   logic [CHANNELS-1:0]        partition_ofs_valid;
   logic [CHANNELS-1:0][2:0]   partition_ofs_read;
@@ -137,6 +145,9 @@ module dessie_rrg
   logic                                     hub_reset_n;
   logic [CHANNELS-1:0][2:0]                 hub_reads;
   logic [CHANNELS-1:0][39:0]                hub_table;
+  logic [CHANNELS-1:0]                      hub_table_valid;
+  logic [CHANNELS-1:0]                      hub_table_last;
+  logic [CHANNELS-1:0][4:0]                 hub_table_entry;
   logic [CHANNELS-1:0]                      hub_ofs_valid;
   logic [CHANNELS-1:0][2:0]                 hub_ofs_read;
   logic [CHANNELS-1:0][7:0]                 hub_ofs_offset;
@@ -249,16 +260,44 @@ module dessie_rrg
     end
 
     // Configuration and offset commands
+    // The selected table crosses the spine one entry a cycle and is rebuilt
+    // beside the partition, which copies it only at the start of a load.
+    rrg_sp_table_tx #(
+      .RESET_VALUE (TABLE_RESET)
+    ) u_table_tx (
+      .clk       (clk),
+      .rst_n     (hub_reset_n),
+      .scan_en   (scan_en),
+      .table_in  (hub_table[channel]),
+      .out_valid (hub_table_valid[channel]),
+      .out_last  (hub_table_last[channel]),
+      .out_entry (hub_table_entry[channel])
+    );
+
     rrg_sp_delay #(
-      .WIDTH  (64),
+      .WIDTH  (31),
       .STAGES (EAST_STAGES)
     ) u_config_delay (
       .clk (clk),
-      .d   ({park[channel], hub_table[channel], min_sum_offset, force_iterations, early_term, iter_max, hub_reads[channel],
+      .d   ({park[channel], hub_table_valid[channel], hub_table_last[channel], hub_table_entry[channel], min_sum_offset,
+             force_iterations, early_term, iter_max, hub_reads[channel],
              hub_ofs_valid[channel], hub_ofs_read[channel], hub_ofs_offset[channel]}),
-      .q   ({partition_park[channel], partition_table[channel], partition_min_sum_offset[channel], partition_force[channel],
+      .q   ({partition_park[channel], partition_table_valid[channel], partition_table_last[channel],
+             partition_table_entry[channel], partition_min_sum_offset[channel], partition_force[channel],
              partition_early_term[channel], partition_iter_max[channel], partition_reads[channel],
              partition_ofs_valid[channel], partition_ofs_read[channel], partition_ofs_offset[channel]})
+    );
+
+    rrg_sp_table_rx #(
+      .RESET_VALUE (TABLE_RESET)
+    ) u_table_rx (
+      .clk       (clk),
+      .rst_n     (channel_reset_n[channel]),
+      .scan_en   (scan_en),
+      .in_valid  (partition_table_valid[channel]),
+      .in_last   (partition_table_last[channel]),
+      .in_entry  (partition_table_entry[channel]),
+      .table_out (partition_table[channel])
     );
 
     // Status, syndrome weights and bin statistics
@@ -277,19 +316,30 @@ module dessie_rrg
              hub_bin_errors[channel], hub_bin_ok[channel]})
     );
 
-    // Decoded words, with valid and ready at every stage
+    // Decoded words, in four beats with valid and ready at every stage
     logic [EAST_STAGES:0]                 stage_valid;
     logic [EAST_STAGES:0]                 stage_ready;
-    logic [EAST_STAGES:0][WORD_WIDTH-1:0] stage_data;
+    logic [EAST_STAGES:0][BEAT_WIDTH-1:0] stage_data;
 
-    assign stage_valid[0] = partition_dec_valid[channel];
-    assign partition_dec_ready[channel] = stage_ready[0];
-    assign stage_data[0] = {partition_limit[channel], partition_ok[channel], partition_iterations[channel],
-                            partition_dec_last[channel], partition_dec_data[channel]};
+    rrg_sp_narrow #(
+      .WIDTH (WORD_WIDTH),
+      .BEATS (WORD_BEATS)
+    ) u_narrow (
+      .clk       (clk),
+      .rst_n     (channel_reset_n[channel]),
+      .scan_en   (scan_en),
+      .in_valid  (partition_dec_valid[channel]),
+      .in_ready  (partition_dec_ready[channel]),
+      .in_data   ({partition_limit[channel], partition_ok[channel], partition_iterations[channel],
+                   partition_dec_last[channel], partition_dec_data[channel]}),
+      .out_valid (stage_valid[0]),
+      .out_ready (stage_ready[0]),
+      .out_data  (stage_data[0])
+    );
 
     for (genvar stage = 0; stage < EAST_STAGES; stage++) begin : g_stage
       rrg_pipe_stage #(
-        .WIDTH (WORD_WIDTH)
+        .WIDTH (BEAT_WIDTH)
       ) u_stage (
         .clk       (clk),
         .rst_n     (channel_reset_n[channel]),
@@ -303,9 +353,20 @@ module dessie_rrg
       );
     end
 
-    assign hub_word_valid[channel] = stage_valid[EAST_STAGES];
-    assign stage_ready[EAST_STAGES] = hub_word_ready[channel];
-    assign {hub_word_status[channel], hub_word_last[channel], hub_word_data[channel]} = stage_data[EAST_STAGES];
+    rrg_sp_widen #(
+      .WIDTH (WORD_WIDTH),
+      .BEATS (WORD_BEATS)
+    ) u_widen (
+      .clk       (clk),
+      .rst_n     (channel_reset_n[channel]),
+      .scan_en   (scan_en),
+      .in_valid  (stage_valid[EAST_STAGES]),
+      .in_ready  (stage_ready[EAST_STAGES]),
+      .in_data   (stage_data[EAST_STAGES]),
+      .out_valid (hub_word_valid[channel]),
+      .out_ready (hub_word_ready[channel]),
+      .out_data  ({hub_word_status[channel], hub_word_last[channel], hub_word_data[channel]})
+    );
 
     // BIST status toward the test pins at the west end
     rrg_sp_delay #(
