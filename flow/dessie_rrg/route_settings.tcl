@@ -29,18 +29,10 @@ set hold_margin 10
 # ROUTING
 set clock_min_routing_layer M2
 set routing_adjustment 0.25
-# With M8 the spine's band still overflows on every horizontal layer from
-# x = 300 to 800 um, so the router must take nets out of the band, up M7
-# and along M8 over the partitions. Neither layer has cell pins there, and
-# the router already removes the straps from their capacity.
-set routing_layer_adjustments {M7 0.1 M8 0.05}
+# M7 has no cell pins over the partitions, and the router already removes
+# the straps from its capacity.
+set routing_layer_adjustments {M7 0.1}
 set droute_end_iteration 64
 
 # VIEWS
 set early_abstract 0
-
-# M8 RC
-# The platform's RC table stops at M7. M8's resistance is the extraction
-# rules' value; its capacitance per micron is taken as M7's, for the
-# estimates between placement and extraction only.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01

@@ -26,12 +26,10 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # ROUTING
-# The partitions obstruct M1 to M6 over their whole area and M7 runs north
-# and south, so with M7 as the top layer every east-west net had to pass
-# through the 21.6 um spine (r12). M8 runs east and west over the
-# partitions, between the supply straps.
+# M8 and M9 carry only the supply. The partitions obstruct M1 to M6 and M7
+# runs north and south, so every east-west net stays in the spine's band.
 set min_routing_layer M2
-set max_routing_layer M8
+set max_routing_layer M7
 
 # SCAN
 # Each chain: input port, output port, clock.
