@@ -11,6 +11,20 @@ report_clock_tree $build_dir/reports/cts_tree.txt
 report_placed_timing $build_dir/reports/cts.before_repair
 report_hold_slack $build_dir/reports/cts.before_repair
 
+# CLOCK LEAVES
+# Leaves whose sinks lie beyond cts_leaf_reach of their driver are split
+# before routing (flow/common/clock_leaves.tcl), so that the routed tree
+# needs no split in the ECO stage.
+if {[info exists cts_leaf_reach]} {
+  source $project_root/flow/common/clock_leaves.tcl
+  set leaf_log [open $build_dir/reports/cts_leaves.txt w]
+  set leaf_buffers [split_clock_leaves [ord::get_db_block] 0 $cts_leaf_reach $cts_leaf_group $cts_leaf_buffer cts_ $leaf_log]
+  puts $leaf_log "clock buffers added: $leaf_buffers"
+  close $leaf_log
+  estimate_parasitics -placement
+  report_clock_tree $build_dir/reports/cts_tree.split.txt
+}
+
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin -verbose

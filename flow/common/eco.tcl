@@ -105,69 +105,11 @@ if {[info exists eco_reset_gate]} {
 }
 
 # CLOCK LEAVES
-# The tree builder clustered some leaves over more than 100 um (the output
-# stage's flops follow their pins along the edge). Sinks far from the leaf
-# driver get a buffer of their own, placed at their centre.
-proc clock_leaf_slew {net} {
-  set worst 0.0
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
+# Leaves over eco_clock_slew at SS on the extracted wires are split
+# (flow/common/clock_leaves.tcl).
+source $project_root/flow/common/clock_leaves.tcl
 set dbu [$block getDbUnitsPerMicron]
-set clock_buffer_master [[ord::get_db] findMaster $eco_clock_buffer]
-set split_count 0
-foreach net [get_nets clknet_*] {
-  set worst [clock_leaf_slew $net]
-  if {$worst <= $eco_clock_slew} {
-    continue
-  }
-  set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
-  set driver_location [[[sta::sta_to_db_pin $driver] getInst] getLocation]
-  set groups [dict create]
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set location [[$iterm getInst] getLocation]
-    set dx [expr {abs([lindex $location 0] - [lindex $driver_location 0])}]
-    set dy [expr {abs([lindex $location 1] - [lindex $driver_location 1])}]
-    if {$dx + $dy < $eco_clock_reach * $dbu} {
-      continue
-    }
-    set key "[expr {[lindex $location 0] / ($eco_clock_group * $dbu)}] [expr {[lindex $location 1] / ($eco_clock_group * $dbu)}]"
-    dict lappend groups $key $iterm
-  }
-  set leaf_net [sta::sta_to_db_net $net]
-  dict for {key iterms} $groups {
-    if {[llength $iterms] < 2} {
-      continue
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-      set location [[$iterm getInst] getLocation]
-      incr sum_x [lindex $location 0]
-      incr sum_y [lindex $location 1]
-    }
-    set buffer [odb::dbInst_create $block $clock_buffer_master eco_clkbuf_$split_count]
-    set branch [odb::dbNet_create $block eco_clknet_$split_count]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $leaf_net
-    [$buffer findITerm Y] connect $branch
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-    $buffer setPlacementStatus PLACED
-    incr split_count
-  }
-  puts $eco_log [format "clock leaf %s: %.1f ps" [get_full_name $net] $worst]
-}
+set split_count [split_clock_leaves $block $eco_clock_slew $eco_clock_reach $eco_clock_group $eco_clock_buffer eco_ $eco_log]
 puts $eco_log "clock buffers added: $split_count"
 
 # SLEW
@@ -317,7 +259,35 @@ puts $eco_log "nets rerouted: $rerouted, and $neighbours more beside [llength $c
 save_db $build_dir/12_eco_placed.odb
 close $eco_log
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+
+# The router can still stop on a pin without an access point (DRT-1231)
+# further from the changes. The database is written only when a route ends,
+# so the nets of that pin's cell lose their wires too and the route runs
+# again, at most eco_access_retries times; any other error stops the stage.
+set retries 0
+while {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1} error]} {
+  if {![string match *1231* $error] || $retries >= $eco_access_retries} {
+    error "eco route: $error"
+  }
+  if {![regexp {([^ ]+)/([^ /.]+)\.?\s*$} [string trim $error] -> inst_name pin_name]} {
+    error "eco route: no pin named in '$error'"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco route: no cell $inst_name from '$error'"
+  }
+  set cleared 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  set eco_log [open $build_dir/reports/eco.log a]
+  puts $eco_log "route retry [incr retries]: $error; $cleared nets of $inst_name lose their wires"
+  close $eco_log
+}
 
 set rounds 0
 while {[check_antennas] && $rounds < 3} {

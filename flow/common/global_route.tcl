@@ -21,17 +21,27 @@ report_placed_timing $build_dir/reports/global_route.before_repair
 
 # REPAIR
 # Repairs on the routed estimate, each followed by legalization and an
-# incremental route of the nets that moved.
-repair_design
+# incremental route of the nets that moved. A block may ask for a slew and
+# capacitance margin (gr_electrical_margin, percent) where its routed wires
+# come out longer than the estimate.
+if {[info exists gr_electrical_margin]} {
+  repair_design -slew_margin $gr_electrical_margin -cap_margin $gr_electrical_margin
+} else {
+  repair_design
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
 
-# Hold is repaired after the tree only. What that repair left is scan hops
-# and port registers, and a second pass here gained 7 ns of TNS in 20
-# minutes, so the rest waits for the routed database.
+# Hold is repaired after the tree. A block that sets gr_hold_margin (ps)
+# repairs it again here, on the routed estimate, so that the few endpoints
+# that the routed wires push under zero are mended before the detailed
+# route rather than by an ECO after it.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -verbose
+if {[info exists gr_hold_margin]} {
+  repair_timing -hold -hold_margin $gr_hold_margin -verbose
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt

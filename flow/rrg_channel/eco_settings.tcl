@@ -14,3 +14,6 @@ set eco_hold_margin 5
 
 # Nets of cells this close to a changed cell are routed again.
 set eco_neighbour_reach 2.0
+
+# Routes run again after a pin without an access point (DRT-1231).
+set eco_access_retries 2

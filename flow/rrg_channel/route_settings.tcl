@@ -24,6 +24,13 @@ set clock_balance_window 10
 set setup_margin 0
 set hold_margin 10
 
+# The tree builder left one output-stage leaf with sinks from x = 61 to
+# 174 um (r17), far beyond its 40 um clusters. Sinks over 50 um from their
+# leaf driver get a buffer of their own after the tree.
+set cts_leaf_reach 50
+set cts_leaf_group 20
+set cts_leaf_buffer BUFx4_ASAP7_75t_L
+
 # ROUTING
 set clock_min_routing_layer M2
 set routing_adjustment 0.25
@@ -34,6 +41,15 @@ set routing_adjustment 0.25
 # and M3 free and takes the long runs to M4 to M6.
 set routing_layer_adjustments {M2 0.6 M3 0.45 M4 0.25 M5 0.2 M6 0.2}
 set droute_end_iteration 64
+
+# ROUTED ESTIMATE REPAIR
+# The routed partition of r16 had 52 pins over the slew limit at SS (worst
+# 390 ps against 320, on the scan enable of the delay lines and long scan
+# hops) and 5 hold endpoints down to -5.6 ps that the global route's
+# estimate had kept inside. Both are repaired before the detailed route,
+# with a 20% electrical margin and a 10 ps hold margin.
+set gr_electrical_margin 20
+set gr_hold_margin 10
 
 # VIEWS
 set early_abstract 1
