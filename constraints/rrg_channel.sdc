@@ -61,9 +61,20 @@ set_output_delay {*}$outside -max $offset_budget $offset_outputs
 set_output_delay {*}$outside -min 0 $offset_outputs
 
 # SPINE EDGE
-set spine_inputs [get_ports {rst_n sp_cfg_* sp_ofs_* sp_dec_ready}]
+set spine_inputs [get_ports {sp_cfg_* sp_ofs_* sp_dec_ready}]
 set_input_delay {*}$outside -max $half_period $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
+
+# rst_n also opens the root gate, which stands at the clk pin about 500 ps
+# ahead of the registers. Half the period would leave its enable nothing,
+# so the spine's reset register gets 450 ps to the pin.
+if {$::rrg_mode eq "shift"} {
+  set reset_budget $half_period
+} else {
+  set reset_budget 450
+}
+set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 set spine_outputs [get_ports {sp_dec_valid sp_dec_data[*] sp_dec_last sp_stat_* sp_sw_* sp_bin_*}]
 set_output_delay {*}$outside -max $half_period $spine_outputs

@@ -780,9 +780,12 @@ Channel inputs (``ch_in_*``) 0.55 ns   Top 0.5 ns plus 50 ps of
                                        top-level wire
 ``ch_in_ready``              0.55 ns   The same
 ``ch_ofs_*``                 0.675 ns  Top 0.625 ns plus 50 ps
-Spine ports and ``rst_n``    0.625 ns  Half the period each way, so
+Spine ports                  0.625 ns  Half the period each way, so
                                        the spine's register and the
                                        port register share it
+``rst_n``                    0.45 ns   Also opens the root gate, which
+                                       is clocked about 500 ps ahead of
+                                       the registers
 Test ports in shift          5 ns      Half the 10 ns period
 ============================ ========= ===============================
 

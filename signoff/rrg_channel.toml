@@ -43,6 +43,13 @@ name = "ch_ofs_*"
 modes = ["func", "mbist"]
 output_ns = [0.0, 0.675]
 
+# rst_n also opens the root gate at the clk pin, about 500 ps ahead of the
+# registers, so the spine gets 450 ps of the period instead of half.
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.45]
+
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 50.0]
