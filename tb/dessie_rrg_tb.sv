@@ -1496,6 +1496,55 @@ module dessie_rrg_tb;
     end
   endtask
 
+  // The register file takes a write about 13 clk cycles after reg_req rises, so the cuts run
+  // from the first entry on the spine to past the partition's copy
+  localparam int TABLE_CUT_START = 13;
+
+  // Table changes cut by a core reset 1 to 16 cycles in, two on each channel, then a codeword on
+  // every channel
+  task automatic run_reset_table();
+    logic [31:0] unused;
+    logic aborted;
+    int n;
+    codeword_t done;
+    load_vectors("basic");
+    for (int cut = 0; cut < 2 * CHANNELS; cut++) begin
+      automatic int cycles = TABLE_CUT_START + cut;
+      n = cut % CHANNELS;
+
+      // New table in slot 1, then the one write that selects it. Whether the reset clears that
+      // write or it is served again after the reset, the selected slot holds a reset table.
+      write_table(n, 1, ~TABLE_RESET);
+      reg_lock();
+      side_done = 1'b0;
+      fork
+        begin
+          @(posedge cfg_clk);
+          wait_clk(cycles);
+          core_reset(16);
+          side_done = 1'b1;
+        end
+      join_none
+      reg_cycle(1'b1, ch_cfg(n), {26'd0, 1'b0, 2'd1, 3'd7}, unused, aborted);
+      wait (side_done);
+      reg_unlock();
+
+      // Register file back to the reset table
+      reg_expect(ch_tbl(n, 1, 0), table_half(TABLE_RESET, 0));
+      reg_expect(ch_tbl(n, 1, 1), table_half(TABLE_RESET, 1));
+    end
+
+    // Decoded words, status and bins of the reset table
+    for (int k = 0; k < CHANNELS; k++) begin
+      lists[k].push_back(k % records);
+    end
+    run_session(20000);
+    for (int k = 0; k < CHANNELS; k++) begin
+      done = '{record: k % records, serial: 0, final_beat: 0, known: 1'b1};
+      check_codeword(k, done, 0);
+    end
+  endtask
+
   task automatic run_mbist();
     int waited;
     load_vectors("basic");
@@ -1673,6 +1722,7 @@ module dessie_rrg_tb;
         check_tables(8'h21);
       end
       "mbist": run_mbist();
+      "reset_table": run_reset_table();
       default: fail({"unknown test ", test});
     endcase
 
