@@ -260,6 +260,14 @@ save_db $build_dir/12_eco_placed.odb
 close $eco_log
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
+# A database that needs no change keeps its routes, since the router would
+# only load and check the whole block again.
+if {$rerouted == 0 && $neighbours == 0} {
+  check_antennas -report_file $build_dir/reports/eco_antennas.rpt
+  save_db $build_dir/12_eco.odb
+  exit
+}
+
 # The router can still stop on a pin without an access point (DRT-1231)
 # further from the changes. The database is written only when a route ends,
 # so the nets of that pin's cell lose their wires too and the route runs
@@ -284,7 +292,7 @@ while {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute
       incr cleared
     }
   }
-  set eco_log [open $build_dir/reports/eco.log a]
+  set eco_log [open $build_dir/reports/eco.txt a]
   puts $eco_log "route retry [incr retries]: $error; $cleared nets of $inst_name lose their wires"
   close $eco_log
 }
