@@ -581,7 +581,10 @@ that the first floorplan had, so the spine buses are narrowed instead:
 A channel then takes 31 wires of configuration, 57 of reports, 20 of words
 and 2 of BIST status, 110 in all, and about 660 wires pass west of ``u_ch3``
 and ``u_ch7``. This is still the top's main routing risk, and its global
-route must show no overflow in the band.
+route must show no overflow in the band. The first global route with the
+narrowed buses still overflowed: the spine's own logic fills the band to
+about 50% between x = 300 and 950 um, and the register file alone takes
+3,280 um2 of it, so the band's local wiring sets the limit.
 
 Supply grid
 ~~~~~~~~~~~

@@ -80,6 +80,28 @@ r18   dessie_rrg   ae7dff4   global      scratch, 20th     --        --        -
 r18   dessie_rrg   ae7dff4   placement   rows in channels; -2.7      --        --    29,946    --   --
                              trial       two-iteration
                                          route
+r19   rrg_channel  c53a718   ECO route,  with the route    --        --        --    --        --   --
+                             first pass  retry; stopped by
+                                         the machine at
+                                         80% of its first
+                                         pass, 3,005
+                                         violations
+r20   rrg_channel  4414442   global      no overflow,      +3.1      0         +9.9  0         --   --
+                             route       28.2% of tracks,
+                                         repairs before
+                                         the route
+r20   rrg_channel  4414442   detailed    clean in 8        +48.8     0         +1.9  --        0    --
+                             route       passes, 1 h 20
+                                         min, 45.9 GB
+r20   rrg_channel  4414442   sign-off    ECO clean in 5    +48.7     0         -21.7 --        0    --
+                                         passes; hold at
+                                         73 endpoints,
+                                         port skew, clock
+                                         slew; DRC, LVS,
+                                         equiv pass
+r21   dessie_rrg   d5a63b7   global      narrowed buses,   -18.8     -19       --    250,179   --   --
+                             route       M2 to M7, two-    (after    (after          (trial)
+                             trial       iteration trial   the tree) the tree)
 ===== ============ ========= =========== ================= ========= ========= ===== ========= ==== =========
 
 Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,
@@ -90,4 +112,5 @@ Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,
 ``r12_top_global_route.rst``, ``r13_partition_detail_route.rst``,
 ``r14_top_global_route_m8.rst``, ``r15_partition_detail_route.rst``,
 ``r16_partition_signoff.rst``, ``r17_partition_eco.rst``,
-``r18_top_global_route_iterations.rst``.
+``r18_top_global_route_iterations.rst``, ``r19_partition_eco_route.rst``,
+``r20_partition_rebuilt.rst``, ``r21_top_narrow_spine.rst``.

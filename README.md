@@ -14,50 +14,52 @@ the register port, page sequencing, threshold fit, table refresh and the
 ## Targets and results
 
 Nothing is signed off yet. The RTL was frozen at commit `26d80b8` and changed
-after the freeze at commit `dbf15d6`, for the four-state check and review
-finding T9, and at commit `7bb887a`, where the reset pin opens the
-partition's root clock gate directly (review finding C9). The partition is
-routed clean, with GDS and its hand-off views, from the flow of commit
-`ae7dff4` (r15); its full `signoff` run (r16) failed on five hold
-endpoints, on slew at 52 pins, on clock slew at 10 pins and on its
-gate-level runs. The ECO stage that mends these on the routed database did
-not finish its route before this landing (r17), so the partition's figures
-below are still those of r16 unless a row says otherwise. The top is built through
-its clock tree and does not yet route (r14, r18). Each figure names the run
-record in `runs/` that made it and the commit it ran on.
+after the freeze at commit `dbf15d6` (four-state check, review finding T9),
+at commit `7bb887a` (the reset pin opens the partition's root clock gate,
+review finding C9) and at commit `a5e8b49`, where the spine's decoded words
+cross in four 18-bit beats and the selected table one entry a cycle
+(review finding C10). The partition was rebuilt from an empty build folder
+with the flow of commit `4414442` (r20): routed clean in 1 h 20 min, then
+ECO, fill, GDS and views. In `signoff` (r20) the routed partition passes
+DRC, LVS, equivalence, IR and 16 more checks; every gate-level run (BIST
+included) and every electrical item pass, and those two checks failed only
+on their stale pending rows, which are removed. It misses hold at up to 73
+endpoints and the clock checks at some port registers and on one leaf. The
+top is built through its clock tree and does not yet route (r21). Each figure names the run record in
+`runs/` that made it and the commit it ran on.
 
 | Target | Specification | `rrg_channel` | `dessie_rrg` | Source |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.25 ns | setup WNS +142.0 ps routed, `signoff` (`ae7dff4`) | setup WNS +3.3 ps after the tree and repair, clock gate enable (`f854a71`) | r16, r11 |
-| Hold at SS and FF | met | 5 of 81,209 endpoints miss routed, worst -5.6 ps SS, -2.3 ps FF, with 7,527 hold buffers (`ae7dff4`) | met after the tree (TNS 0) with 4,759 hold buffers (`f854a71`) | r16, r11 |
-| Register latency at SS | within about 100 ps | 440 to 546 ps, branch means 490 to 512 ps | spine 1,078 to 1,296 ps, partition pins 657 to 666 ps | r10, r11 |
-| Constraints, every mode and corner | budgets, 38/8 ps, derates | `signoff --early` PASS (sdc, constrained, exceptions) | `signoff --early` PASS on the netlist | CI |
-| Benches, every run | pass | 13 of 13 items pass | 15 of 15 items pass | `make function-ch`, `make function-top` |
-| Coverage | 90% of lines and branches | 100% and 100%, 2 exclusions (`dbf15d6`) | 100% and 100%, 7 exclusions (`dbf15d6`) | `make function-ch`, `make function-top` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`36d8203`) | 27 of 30, 16 of 20 (`36d8203`) | `make function-ch`, `make function-top` |
-| Four-state reset | control outputs known | 17 of 17 | 8 of 8 | `make four-state` (`dbf15d6`) |
+| Core clock at SS, 5% OCV | 1.25 ns | setup WNS +48.7 ps routed, `signoff` (flow `4414442`) | setup WNS -18.8 ps after the tree, on `rst_n` into a partition, against the partition's unrepaired clock-tree view (`d5a63b7`) | r20, r21 |
+| Hold at SS and FF | met | misses in every mode: 6 of 81,209 endpoints at SS (-14.0 ps), 23 at TT (-17.4 ps), 73 at FF (-21.7 ps), from `rst_n` and `sp_cfg_table` into port registers on late leaves; 7,486 hold buffers (`4414442`) | +85.2 ps SS, +35.2 ps FF after the tree (`d5a63b7`) | r20, r21 |
+| Register latency at SS | within about 100 ps | mean 423 ps, registers spread over 151 ps, routed (`4414442`) | spine 1,078 to 1,296 ps, partition pins 657 to 666 ps | r20, r11 |
+| Constraints, every mode and corner | budgets, 38/8 ps, derates | `signoff --early` PASS (sdc, constrained, exceptions, `d5a63b7`) | `signoff --early` PASS on the netlist | r20, CI |
+| Benches, every run | pass | 13 of 13 items pass | 16 of 16 items pass (`340b4b9`) | `make function-ch`, `make function-top` |
+| Coverage | 90% of lines and branches | 100% and 100%, 2 exclusions (`dbf15d6`) | 100% and 100%, 7 exclusions (`340b4b9`) | `make function-ch`, `make function-top` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`36d8203`) | 27 of 30, 14 of 20 (`340b4b9`) | `make function-ch`, `make function-top` |
+| Four-state reset | control outputs known | 17 of 17 | 8 of 8 (`a5e8b49`) | `make four-state` |
 | Iteration at 64 lanes | 576 cycles or less | 544 (1,088 at 32 lanes) | 544 | `test=virus` |
 | Layer turnaround | 8 cycles or less | 8 | 8 | `test=virus` |
 | Synthesized cells | 1.5 x planned (94,000 partition) | 99,034 synth cells, `signoff --only size` PASS (`dbf15d6`) | 44,027 cells, buffers included | r01 |
 | SLVT share | 28% or less | 18.9% after placement | 20.9% after placement | r03, r04 |
 | Die outline | frozen at the RTL freeze | 269.136 x 179.280 um (48,251 um2), 53.0% at synthesis | 1,117.152 x 384.480 um (429,523 um2) | floorplan |
-| Global route | no overflow | none, 28.2% of the derated tracks; setup +116.5 ps, hold -2.7 ps at FF (`ae7dff4`) | overflow in the spine's band; with M8, 98,175 after two extra iterations in a trial, against 266,199 without (`ae7dff4`) | r15, r14 |
+| Global route | no overflow | none, 28.2% of the derated tracks; setup +3.1 ps, hold +10.6 ps SS, +9.9 ps FF after its repair (`4414442`) | 250,179 in a two-iteration trial on M2 to M7 with the narrowed buses, against 266,199 with full-width buses (`d5a63b7`) | r20, r21 |
 | Scan shift | every chain | 4 chains through 19 lockup latches, with the top | 34 of 34 chains, 665 lockup latches, placed database | `make scan-shift-top` |
-| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | own drop on the routed database at 1.25 x (124.0 mW, every pin annotated): 2.36 mV VDD (0.34%), 2.08 mV VSS (0.30%), fed at its M6 pins; not yet in place (`ae7dff4`, r16) | grid-only trial 0.71% VDD, 0.60% VSS at 1.0 x | r02 |
+| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | own drop on r15's routed database at 1.25 x (124.0 mW, every pin annotated): 2.36 mV VDD (0.34%), 2.08 mV VSS (0.30%), fed at its M6 pins; not yet in place (`ae7dff4`) | grid-only trial 0.71% VDD, 0.60% VSS at 1.0 x | r16, r02 |
 | Idle cell power | 15% of full load | 3.14% of the block's virus power (top and eight partitions, clock tree in), on the first pass's clock-tree databases (RTL `26d80b8`) | same figure | `make idle-power` |
-| BIST on the final netlist | pass | the synthesized netlist of the fixed RTL passes every `signoff` gate-level run, BIST included, from every start (10 of 10 tests, `7bb887a`); the routed netlist of r15 still fails from all ones, and its ECO was not finished | passes on the RTL | r16, r17 |
-| DRC, LVS, GDS, hand-off views | clean | router clean (0 violations), antennas 0, `signoff` LVS PASS, equivalence PASS; GDS and views built (`ae7dff4`); `signoff` DRC stopped after 68 of 98 windows with 309 counted markers, all at window cuts, and 0 when each marked window is checked again from the full GDS (`make drc-windows-ch`) | not run | r15, r16 |
+| BIST on the final netlist | pass | the routed netlist passes all 20 `signoff` gate-level runs from every start, BIST included (`4414442`) | passes on the RTL | r20 |
+| DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS, routing PASS; GDS and views built (`4414442`) | not run | r20 |
 
 ## Status
 
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table
-  (`doc/design_review.rst`, R1 to R16, S1 to S5, T1 to T9, C1 to C9),
+  (`doc/design_review.rst`, R1 to R16, S1 to S5, T1 to T9, C1 to C10),
   integration notes.
 - Bit-accurate model, code table and test vectors.
 - RTL of both levels at full size, 32 lanes; both self-checking benches pass
-  every run, with full line and branch coverage on the frozen RTL.
+  every run, with full line and branch coverage.
 - Review finding T9: a channel parked through reset takes no beat; the
   channel bench asserts it.
 - The four-state reset check passes at both levels.
@@ -69,91 +71,91 @@ Closed:
   and the scan shift check through them.
 - The top's pin access at the partition clock pins (DRT-0073): the pin now
   has M5's default width.
-- The partition's detailed route: clean in six passes and 2 h 27 min at 8
-  threads (r15), after global routing was made to leave more of M2 and M3
-  free. Fill, extraction, GDS and the hand-off views (LEF, Liberty at SS,
-  TT and FF, netlist, SPEF, SDC) are built. In `signoff` (r16) the routed
-  partition passes LVS, equivalence with the synthesized netlist and the
-  RTL, structure, placement, grid, crossings, parasitics, corners, macros
-  power and the constraint checks (sdc, constrained, exceptions).
 - Review finding C9: the reset pin opens the partition's root clock gate
-  directly, so the outputs are low from the first cycle of reset even when
-  the gate powers up closed. `make power-up-ch` and `make power-up-top` run
-  the RTL benches from all-zeros and all-ones (8 of 8 and 6 of 6 pass;
-  the partition's all-ones runs fail with the old clock control, while the
-  top's pass with it too, since a partition's `bist_hold` powers up high
-  there and forces its gates open), and the
-  synthesized netlist of the fixed RTL passes all 10 gate-level tests of
-  `signoff` from every start (r17).
+  directly. `make power-up-ch` and `make power-up-top` run the RTL benches
+  from all-zeros and all-ones (8 of 8 and 6 of 6 pass). Since the root
+  gate is clocked about 500 ps ahead of the registers, `rst_n` now has a
+  450 ps budget at the partition instead of half the period (plan, Port
+  budgets); with half the period the clock tree stage missed setup by
+  80.4 ps on that path.
+- Review finding C10: the spine's decoded words and tables are narrowed to
+  110 wires a channel (plan, Top). `make unit-spine` checks the four new
+  units (456,815 checks; each of 15 broken copies of the units fails it),
+  and the top bench adds a core reset while a table crosses the spine
+  (`+test=reset_table`).
+- The partition's stretched clock leaf is split after the tree, and slew
+  and hold are repaired on the global route's estimate with a 20% and a
+  10 ps margin, so that the detailed route starts from a database that the
+  ECO stage only touches up (r19, r20).
 - The ECO stage on the routed database (`make eco-ch`): the reset term at
-  the root gate where the netlist predates it, splits of stretched clock
-  leaves, resizing of the drivers over the slew limit, and hold repair,
-  followed by an incremental route. Extraction runs in a session of its
-  own because it rewrites the wires that it reads (r17).
+  the root gate where the netlist predates it, splits of clock nets over
+  65 ps at SS, resizing of the drivers over the slew limit, and hold
+  repair to 5 ps, followed by an incremental route that retries after a
+  pin without access point and is skipped when nothing changed.
+- The partition's routed layout (r20), rebuilt from an empty build folder:
+  `signoff` passes DRC, LVS, equivalence, every gate-level run with BIST,
+  electrical (no slew or capacitance miss, against 52 pins in r16), IR,
+  power, routing, grid, structure, placement, macros, crossings, corners,
+  parasitics and the constraint checks. `signoff` 1.6d's drc no longer
+  cuts shapes at its window edges, so its `tool:` row is removed;
+  `make drc-windows-ch` stays for a marked window.
 
 Open (each with its figure in `signoff/pending` where `signoff` checks it):
 
-- The partition's ECO (r17): 8 clock buffers on 6 stretched clock nets,
-  2 drivers resized for slew, 27 hold buffers (flow estimate: hold +5.0
-  ps), and the reset term at the root gate. Its first full route stopped
-  on a pin without access point (DRT-1231) in its third pass; the second,
-  which also reroutes the nets of every cell within 2 um of a changed cell,
-  had 4,168 violations halfway through its second pass and was stopped,
-  since it could not end before this landing. Until the ECO is routed and
-  `signoff` runs on its GDS, the hold, slew, clock slew and gate-level rows
-  of r16 stay open.
-- `signoff`'s drc check is wrong for this layout (a `tool:` row): its
-  windows keep whole shapes that touch them, so markers appear at the cut.
-  All 309 counted markers of r16's 68 finished windows (GCUT.AUX.1 208,
-  M4.W.5 60, M2.A.1 15, V1.M2.EN.2 14, M3.W.1 4, M3.A.1 4, M1.A.1 4) are
-  0 when `make drc-windows-ch` cuts each marked window again from the full
-  GDS with real clipping and a 2 um halo and runs the same deck. The other
-  30 windows were not reached, and the drc of the layout after the ECO was
-  not run.
-- The top does not route yet. The spine's band, 21.6 um high, has about
-  1,650 horizontal tracks before derating, and 1,260 nets cross the die's
-  middle, so what the band cannot carry must climb to M8 over the
-  partitions. The router finds that room only in its extra iterations, and
-  then stalls: a scratch run went from 15,241 of overflow at the fifth to
-  2,779 at the fifteenth and back up to 3,988 at the twentieth (r18). Most
-  nets across the middle stay inside one unit that the placer packed there
-  (the band is about 50% full from x = 200 to 900 um and nearly empty at
-  its ends, 37% on average). Placement trials judged by a two-iteration
-  route: the placer's routability mode and lower density targets do not
-  help (35,336 and 55,021 against 36,188; at 0.4 the cells spill to the
-  die's edge rows), while rows in the three channels between the columns
-  cut the overflow by 17% (29,946) and close setup after placement to
-  -2.7 ps. Next: adopt the channel rows and route again, then move logic
-  out of the band's middle if it still overflows.
+- The partition's hold (r20): 73 of 81,209 endpoints at FF (-21.7 ps),
+  23 at TT, 6 at SS. The worst start at `rst_n` and `sp_cfg_table`, whose
+  minimum input delay counts from the mean clock arrival, and end at port
+  registers of the syndrome counter, the BIST and the table copy on leaves
+  up to 95 ps later; the flow's report also lists a loader scan hop.
+- The partition's clocks (r20): port registers up to 95.9 ps from the mean
+  at SS (62.5 ps allowed) and clock slew 82 ps at TT at 6 pins (60 ps
+  allowed), all on the output stage's leaves, whose registers follow their
+  pins along the edge. The ECO's splits of the `clk_free` and syndrome
+  trunks moved some port registers further from the mean. Next: leaves of
+  their own for each edge group of port registers, at the mean latency,
+  and balanced splits of the stretched trunk nets, both in the clock tree
+  stage, then a hold repair from the ports before the route.
+- The top does not route yet (r21). With the narrowed buses and signals on
+  M2 to M7 only, as the requirements ask (r14's move to M8 broke that), a
+  two-iteration global route still overflows by 250,179, against 266,199
+  with the full-width buses, and the flow's stage made no visible progress
+  in 20 extra iterations. The band is filled to about 50% from x = 300 to
+  950 um, and 80% of the reported overflow lies over the partitions' inner
+  edges, where the router has no capacity. The register file (3,280 um2,
+  21,433 cells) is larger than the whole spine pipeline. Next: shrink the
+  register file's logic in the band or place each channel's registers
+  beside its partition, judged by the same trial.
+- At the top's clock tree stage, `channel_reset_n` into a partition's
+  `rst_n` misses setup by 18.8 ps against the partition's clock tree view,
+  which is written before the partition's repair and asks for `rst_n`
+  530 ps before the clock. The routed views will carry the repaired path.
 - The spine's registers spread over 218 ps at the top, and the spine runs at
   1.15 ns of latency behind the 662 ps trunk (r11).
-- The partition still takes 7,527 hold buffers, half the first pass's, not
-  the tenth that the designed tree aimed at (r10). Most sit on register to
-  register shifts in the decoder (row-state registers and delay lines)
-  whose neighbours hang on different clock leaves (r15).
-- IR in place, idle power and flat timing wait for the routed top. The
-  partition's own drop on its routed database, fed at its M6 pins at 1.25
-  times the virus load, is 2.36 mV on VDD and 2.08 mV on VSS (r16).
-- Mutants that survive the benches (the bars are met; `make function-top`
-  and `make function-ch` on `36d8203`, and again with the same counts and
-  survivors on `7bb887a`): 27 of 30 and 16 of 20 are caught at
-  the top, 27 of 30 and 17 of 20 in the partition. The top bench now
-  catches one partition's root gate enable stuck at 1, since the two
-  partitions of a column must take beats again in the same cycle after an
-  unpark. Each survivor left was examined and none changes a port in a
-  way that the specification fixes: at the top, a partition's `test_mode_q`
-  reset value, its `mbist_done` bit in the AND (equal to its column
-  neighbour's), an early `element_end` in one partition's BIST (the macros
-  have no faults), `discard` stuck at 1 (every access runs twice with the
-  same result), and three decoder control mutants that make one stray
-  pipeline pulse or extra idle reads; in the partition, a lane gate's test
-  pin (power only), two pipeline valid resets, one iteration bit that is
+- IR in place, idle power and flat timing wait for the routed top. On
+  r20's routed partition, `signoff`'s ir gives its own drop as 1.91 mV
+  (0.27%) with ideal supplies at its M6 pins, at 139.35 mW.
+- Mutants that survive the benches (the bars are met). At the top
+  (`make function-top` at `340b4b9`): 27 of 30 and 14 of 20. Survivors: a
+  partition's `test_mode_q` reset value, its `mbist_done` bit in the AND
+  (equal to its column neighbour's), `discard` stuck at 1 (every access
+  runs twice with the same result), an early `element_end` in one
+  partition's BIST (the macros have no faults), three decoder control
+  mutants that make one stray pipeline pulse or extra idle reads, a pipe
+  stage's `skid_valid <= 1'b1` held at 1 (the value it already assigns),
+  and the table sender's reset of `busy` and `index` removed. That last
+  one escapes `+test=reset_table` because a core reset of the 16 cycles
+  that the interface requires lets the cut round finish into a receiver
+  still in reset; `make unit-spine`, whose resets are 1 to 3 cycles, fails
+  on it with 4,037 of 454,429 checks. In the partition (`36d8203`, and again on
+  `7bb887a`): 27 of 30 and 17 of 20; survivors are a lane gate's test pin
+  (power only), two pipeline valid resets, one iteration bit that is
   correct at the step that uses it, one equivalent load, and one stray
-  count that the next codeword clears. Between two runs on the same RTL
-  the tool drew one different control mutant at the top.
-- CI took 30 minutes (1,828 s) in four lanes side by side at `5444b48`,
-  down from 42 in two, and still over the 20-minute aim (design review
-  C8). The power-up checks add about 3 minutes to the top's function lane.
+  count that the next codeword clears. The control sample changes with the
+  design, so the top's control count fell from 16 to 14 with the new
+  spine units.
+- CI took 28 minutes (1,659 s) at `a707d67`, over the 20-minute aim
+  (design review C8). `make unit-spine` adds about a minute to the top's
+  function lane.
 
 ## Building and testing
 
@@ -180,6 +182,7 @@ checkout is reused where it is still current.
 | `make views-ch`, `make views-top` | Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make power-up-ch`, `make power-up-top` | RTL benches from all-zeros and all-ones register state |
 | `make drc-windows-ch` | Each window that `signoff`'s drc marked, checked again from the full GDS with a halo |
+| `make unit-spine` | Unit bench of the spine's narrowing, widening and table transfer |
 | `make slvt-share`, `make check-top-floorplan`, `make flat-timing` | The project's own checks on the sign-off runs' layouts |
 | `make ir-trial` | Grid-only IR trial of the top at the estimated virus power |
 | `make signoff` | Both levels to GDS and views, `signoff` on each, then the own checks |
