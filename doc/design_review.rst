@@ -469,6 +469,8 @@ for the top.
        busiest cut to about 660. A codeword's output and the load beside it
        take 512 cycles instead of 128, and a new table reaches the
        partition at most 22 cycles after the register file holds it. The
-       partition is unchanged.
+       partition is unchanged. The top's global route still overflows
+       after this (r21), because the band's own logic sets the limit, and
+       that stays open.
      - ``make unit-spine``, ``dessie_rrg_tb`` (every run), the top's global
        route

@@ -93,10 +93,11 @@ Closed:
   repair to 5 ps, followed by an incremental route that retries after a
   pin without access point and is skipped when nothing changed.
 - The partition's routed layout (r20), rebuilt from an empty build folder:
-  `signoff` passes DRC, LVS, equivalence, every gate-level run with BIST,
-  electrical (no slew or capacitance miss, against 52 pins in r16), IR,
-  power, routing, grid, structure, placement, macros, crossings, corners,
-  parasitics and the constraint checks. `signoff` 1.6d's drc no longer
+  `signoff` passes DRC, LVS, equivalence, IR, power, routing, grid,
+  structure, placement, macros, crossings, corners, parasitics and the
+  constraint checks. Every gate-level run (BIST included) passes, and no
+  slew or capacitance miss is left (r16 had 52 pins); those two checks
+  failed only on their stale pending rows, which are removed. `signoff` 1.6d's drc no longer
   cuts shapes at its window edges, so its `tool:` row is removed;
   `make drc-windows-ch` stays for a marked window.
 
@@ -141,7 +142,8 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   runs twice with the same result), an early `element_end` in one
   partition's BIST (the macros have no faults), three decoder control
   mutants that make one stray pipeline pulse or extra idle reads, a pipe
-  stage's `skid_valid <= 1'b1` held at 1 (the value it already assigns),
+  stage's value after `skid_valid <= 1'b1` stuck at 1, which is the value
+  that statement already gives (not examined further),
   and the table sender's reset of `busy` and `index` removed. That last
   one escapes `+test=reset_table` because a core reset of the 16 cycles
   that the interface requires lets the cut round finish into a receiver
