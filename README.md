@@ -155,9 +155,11 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   count that the next codeword clears. The control sample changes with the
   design, so the top's control count fell from 16 to 14 with the new
   spine units.
-- CI took 28 minutes (1,659 s) at `a707d67`, over the 20-minute aim
-  (design review C8). `make unit-spine` adds about a minute to the top's
-  function lane.
+- CI time (design review C8): the CI of `a707d67` took 28 minutes
+  (1,659 s). A rehearsal of `.ci/run` on a clean clone of `456003d` with an
+  empty HOME, on this machine with nothing else running, passed 10 of 10
+  steps in 17 minutes (1,020 s), under the 20-minute aim; the CI's own
+  figure for this landing is not known yet.
 
 ## Building and testing
 
