@@ -71,15 +71,27 @@ proc split_clock_leaves {block slew_limit reach group buffer_name prefix log} {
     set leaf_net [sta::sta_to_db_net $net]
     set added 0
     dict for {key iterms} $groups {
-      if {[llength $iterms] < 2} {
-        continue
-      }
+      # A lone far register stays on the net. A lone far clock buffer drives
+      # a subtree, so it gets a repeater half-way from the driver (r24's
+      # syndrome trunk ran 145 um to one buffer).
       set sum_x 0
       set sum_y 0
-      foreach iterm $iterms {
-        set location [[$iterm getInst] getLocation]
-        incr sum_x [lindex $location 0]
-        incr sum_y [lindex $location 1]
+      if {[llength $iterms] < 2} {
+        set lone [[[lindex $iterms 0] getInst] getMaster]
+        if {![string match BUF* [$lone getName]]} {
+          continue
+        }
+        set location [[[lindex $iterms 0] getInst] getLocation]
+        set sum_x [expr {([lindex $location 0] + [lindex $driver_location 0]) / 2}]
+        set sum_y [expr {([lindex $location 1] + [lindex $driver_location 1]) / 2}]
+      } else {
+        foreach iterm $iterms {
+          set location [[$iterm getInst] getLocation]
+          incr sum_x [lindex $location 0]
+          incr sum_y [lindex $location 1]
+        }
+        set sum_x [expr {$sum_x / [llength $iterms]}]
+        set sum_y [expr {$sum_y / [llength $iterms]}]
       }
       set buffer [odb::dbInst_create $block $master ${prefix}clkbuf_$split_count]
       set branch [odb::dbNet_create $block ${prefix}clknet_$split_count]
@@ -90,7 +102,7 @@ proc split_clock_leaves {block slew_limit reach group buffer_name prefix log} {
         $iterm disconnect
         $iterm connect $branch
       }
-      $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+      $buffer setLocation $sum_x $sum_y
       $buffer setPlacementStatus PLACED
       incr split_count
       incr added
@@ -416,6 +428,21 @@ proc net_driver_inst {net} {
 # nearest the target, a um of new wire counting as `wire` ps and as a um
 # of cost.
 proc best_clock_tap {candidates x0 y0 target window dbu {wire 0.3}} {
+  # A far tap matched on the placement estimate comes out slow once routed
+  # (r24: 145 um at 158.7 ps of slew), so taps within cts_max_wire_length
+  # are taken when there are any.
+  if {[info exists ::cts_max_wire_length]} {
+    set near {}
+    foreach candidate $candidates {
+      lassign [[lindex $candidate 1] getLocation] x y
+      if {double(abs($x - $x0) + abs($y - $y0)) / $dbu <= $::cts_max_wire_length} {
+        lappend near $candidate
+      }
+    }
+    if {[llength $near] > 0} {
+      set candidates $near
+    }
+  }
   set best ""
   set best_cost 0
   foreach candidate $candidates {
