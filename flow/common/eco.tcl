@@ -256,6 +256,30 @@ dict for {name net} $neighbour_nets {
   }
 }
 puts $eco_log "nets rerouted: $rerouted, and $neighbours more beside [llength $changed_insts] changed cells"
+
+# The router passes over the whole block even when few nets lost their
+# wires, and it stopped on scan enable pins of unchanged, routed nets far
+# from any change (r24: DRT-1231 at the SE pins of four SDFHx1 flops in four
+# lanes over two attempts, no other pin class). A block that sets
+# eco_reroute_pins therefore routes the nets of those pins again in any ECO
+# that routes; scan enable is timed only in shift mode at 100 MHz.
+set class_nets 0
+if {[info exists eco_reroute_pins] && ($rerouted > 0 || $neighbours > 0)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin_class "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+      if {[lsearch -glob $eco_reroute_pins $pin_class] >= 0} {
+        odb::dbWire_destroy [$net getWire]
+        incr class_nets
+        break
+      }
+    }
+  }
+  puts $eco_log "nets rerouted for their pin class ($eco_reroute_pins): $class_nets"
+}
 save_db $build_dir/12_eco_placed.odb
 close $eco_log
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
