@@ -76,8 +76,16 @@ module rrg_clock_ctrl (
   // ROOT GATE
   // The reset pin opens the gate directly: gate_force follows it one edge
   // late, and a gate that powers up closed would otherwise miss the first
-  // reset edge of the registers behind it.
-  assign root_enable = !gate_closed || gate_force || !rst_n;
+  // reset edge of the registers behind it. The gate has its own copy of
+  // gate_force, because synthesis otherwise shares the pin's term with the
+  // functional resets, and that shared gate is placed among the units.
+  logic root_force;
+
+  always_ff @(posedge clk) begin
+    root_force <= !rst_n || bist_hold;
+  end
+
+  assign root_enable = !gate_closed || root_force || !rst_n;
 
   rrg_clock_gate u_root_gate (
     .clk     (clk),
