@@ -348,7 +348,9 @@ Every clock gate is an ICG cell behind ``rrg_clock_gate``:
   It closes only while the partition is parked. ``rst_n`` low opens it
   directly, without waiting for the functional reset register, so that the
   registers behind it see the first reset edge even when the gate powers up
-  closed.
+  closed. The gate has a force register of its own beside it, because a
+  shared term is placed among the units and lengthens the path from
+  ``rst_n`` into the gate's enable.
 * Unit gates in the partition for the ingest, the syndrome counter, the
   loader, the decoder lanes, the delay lines, the output and the bin
   statistics.
