@@ -271,7 +271,13 @@ if {[info exists eco_reroute_pins] && ($rerouted > 0 || $neighbours > 0)} {
     }
     foreach iterm [$net getITerms] {
       set pin_class "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
-      if {[lsearch -glob $eco_reroute_pins $pin_class] >= 0} {
+      set matched 0
+      foreach pattern $eco_reroute_pins {
+        if {[string match $pattern $pin_class]} {
+          set matched 1
+        }
+      }
+      if {$matched} {
         odb::dbWire_destroy [$net getWire]
         incr class_nets
         break
