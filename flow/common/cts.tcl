@@ -83,7 +83,16 @@ if {$designed_tree} {
   lappend branch_nets $free_net
   dict set branch_offsets $free_net 0.0
   lappend cluster $free_buffer
+  set register_net $free_net
   if {$partition_branch} {
+    # The spine's ungated registers ran about 60 ps ahead of its gated ones
+    # at SS (r25), which cost hold buffers between the two, so they are a
+    # branch of their own.
+    set register_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_buffer] clock_register_buffer]
+    set register_net [odb::dbNet_create $block clk_registers]
+    $register_net setSigType CLOCK
+    lappend branch_nets $register_net
+    lappend cluster $register_buffer
     set partition_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_buffer] clock_partition_buffer]
     set partition_net [odb::dbNet_create $block clk_partitions]
     $partition_net setSigType CLOCK
@@ -96,6 +105,7 @@ if {$designed_tree} {
       error "no max_clock_tree_path in the partition's slow view"
     }
     dict set branch_offsets $free_net $insertion
+    dict set branch_offsets $register_net $insertion
     dict set branch_offsets $partition_net 0.0
     puts "partition insertion delay $insertion ps (slow view)"
   }
@@ -114,6 +124,9 @@ if {$designed_tree} {
       lappend branch_nets [[$inst findITerm GCLK] getNet]
       dict set branch_offsets [[$inst findITerm GCLK] getNet] 0.0
       incr unit_gates
+    } elseif {$partition_branch && ![string match ICG* [$master getName]]} {
+      $iterm disconnect
+      $iterm connect $register_net
     } elseif {![$master isBlock] || $partition_branch} {
       $iterm disconnect
       $iterm connect $free_net
@@ -121,6 +134,10 @@ if {$designed_tree} {
   }
   [$free_buffer findITerm A] connect $root_net
   [$free_buffer findITerm Y] connect $free_net
+  if {$partition_branch} {
+    [$register_buffer findITerm A] connect $root_net
+    [$register_buffer findITerm Y] connect $register_net
+  }
 
   # Each SRAM gets a buffer beside its clock pins, fed by a branch of its
   # own from the root, which is balanced to arrive macro_clock_lead ahead of
@@ -218,6 +235,9 @@ if {$designed_tree} {
     proc trunk_node {net x y keys columns} {
       set centre [expr {([lindex $keys 0] + [lindex $keys end]) * 500.0}]
       set net [trunk_wire $net $x $centre $y]
+      if {![info exists ::trunk_centre]} {
+        set ::trunk_centre $net
+      }
       if {[llength $keys] == 1} {
         foreach iterm [dict get $columns [lindex $keys 0]] {
           $iterm disconnect
@@ -234,6 +254,23 @@ if {$designed_tree} {
     set start [trunk_buffer $partition_net $x $spine_y]
     trunk_node $start $x $spine_y $keys $columns
     puts "trunk to [dict size $columns] columns of partitions: $trunk_index buffers"
+
+    # The spine's branches start at the trunk's centre node, since with a
+    # wire of their own from the pin no clock path was common to a
+    # partition and the spine, and the derate took its share of both
+    # latencies on every path between them (r25).
+    set centre_buffer [net_driver $::trunk_centre]
+    lassign [$centre_buffer getLocation] centre_x centre_y
+    set offset 0
+    foreach buffer [list $free_buffer $register_buffer] {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $::trunk_centre
+      set offset [expr {$offset + [ord::microns_to_dbu 1.512]}]
+      $buffer setLocation [expr {$centre_x + $offset}] $centre_y
+      $buffer setPlacementStatus PLACED
+      set cluster [lsearch -all -inline -not -exact $cluster $buffer]
+    }
+    puts "spine branches from [$::trunk_centre getName] at [expr {$centre_x / 1000.0}] um"
   }
 
   # Gated nets inside a branch get a tree of their own only when listed

@@ -4,14 +4,27 @@ set input_db $::env(BUILD_DIR)/10_cts_repair.odb
 source $::env(PROJECT_ROOT)/flow/common/open.tcl
 source $project_root/flow/$design/route_settings.tcl
 set_dont_use [concat $dont_use_cells]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+# A block may give the global router one layer above the detailed router's
+# top (gr_top_layer), with no capacity of its own. The router otherwise
+# blocks its top layer over every macro that obstructs the layer below.
+set gr_max_layer $max_routing_layer
+if {[info exists gr_top_layer]} {
+  set gr_max_layer $gr_top_layer
+}
+set_routing_layers -signal $min_routing_layer-$gr_max_layer -clock $clock_min_routing_layer-$gr_max_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 if {[info exists routing_layer_adjustments]} {
   dict for {layer adjustment} $routing_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
-set_macro_extension 2
+if {[info exists gr_top_layer]} {
+  set_global_routing_layer_adjustment $gr_top_layer 1.0
+}
+if {![info exists gr_macro_extension]} {
+  set gr_macro_extension 2
+}
+set_macro_extension $gr_macro_extension
 
 # TOP'S STRIP
 # A partition may leave one layer to the top in a strip along its south

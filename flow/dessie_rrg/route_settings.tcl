@@ -32,6 +32,15 @@ set routing_adjustment 0.25
 # M7 has no cell pins over the partitions, and the router already removes
 # the straps from its capacity.
 set routing_layer_adjustments {M7 0.1}
+# With M7 as its top layer the global router blocked M7 over every
+# partition, since the partitions obstruct M6, and three nets from the die
+# edge to the spine overflowed by 629 there (r25). M8 is given to it with no
+# capacity, and the detailed route stays on M2 to M7.
+set gr_top_layer M8
+# The partitions' two-gcell extension took about 4 of the band's 38 gcell
+# rows on M2 and M4; one gcell cut a trial window's overflow from 1,610 to
+# 1,146.
+set gr_macro_extension 1
 set droute_end_iteration 64
 
 # VIEWS
