@@ -304,8 +304,11 @@ Unit                Job                                        Placed
 =================== ========================================== ================
 Register port       Four-phase crossing, ``cfg_clk`` side and  East end
                     the access on ``clk``
-Register file       Global registers, and each channel's       East end
-                    registers and four tables
+Register file       Global registers, and each channel's       Global part at
+                    registers and four tables                  the east end,
+                                                               each channel's
+                                                               block in its
+                                                               column
 Page sequencers     One per channel, offset commands and the   East end
                     fit request
 Table refresh       One per channel, bin counts to new table   East end
@@ -332,11 +335,15 @@ at the west end of the spine and feeds two buffers beside its pin. One
 drives an H-tree trunk along the middle of the spine, with a repeater every
 120 um or less, to one buffer in each column of partitions, which drives
 the north and the south partition's ``clk`` pins; every pin sees the same
-wire length. The other drives the spine's own tree, which is delayed to the
-trunk's arrival plus the partition's insertion delay from its slow view, so
-that the spine's registers and the partitions' registers are clocked
-together. Because the partitions are identical copies, one insertion delay
-serves all eight.
+wire length. The spine's own trees start at the trunk's centre node, one
+for the clock gates and one for the ungated registers, and both are delayed
+to the trunk's arrival plus the partition's insertion delay from its slow
+view, so that the spine's registers and the partitions' registers are
+clocked together. Because the partitions are identical copies, one
+insertion delay serves all eight. The shared trunk matters for hold
+between the levels: with a separate wire from the pin, no clock path
+was common to a partition and the spine, and the 5% derate applied to the
+whole latency of both sides on every path between them.
 
 ``cfg_clk`` runs at 100 MHz in every mode and is asynchronous to ``clk``. It
 clocks only the register port's side of the crossing at the east end and the
