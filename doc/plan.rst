@@ -331,8 +331,8 @@ Clocking
 --------
 
 ``clk`` runs at 800 MHz in func and mbist and at 100 MHz in shift. It enters
-at the west end of the spine and feeds two buffers beside its pin. One
-drives an H-tree trunk along the middle of the spine, with a repeater every
+at the west end of the spine, where a buffer beside its pin drives an
+H-tree trunk along the middle of the spine, with a repeater every
 120 um or less, to one buffer in each column of partitions, which drives
 the north and the south partition's ``clk`` pins; every pin sees the same
 wire length. The spine's own trees start at the trunk's centre node, one
