@@ -257,35 +257,25 @@ dict for {name net} $neighbour_nets {
 }
 puts $eco_log "nets rerouted: $rerouted, and $neighbours more beside [llength $changed_insts] changed cells"
 
+# FULL ROUTE
 # The router passes over the whole block even when few nets lost their
-# wires, and it stopped on scan enable pins of unchanged, routed nets far
-# from any change (r24: DRT-1231 at the SE pins of four SDFHx1 flops in four
-# lanes over two attempts, no other pin class). A block that sets
-# eco_reroute_pins therefore routes the nets of those pins again in any ECO
-# that routes; scan enable is timed only in shift mode at 100 MHz.
-set class_nets 0
-if {[info exists eco_reroute_pins] && ($rerouted > 0 || $neighbours > 0)} {
+# wires, and on a routed net it takes the access points of its own pin
+# access, which need not be where the old wires end. r24's ECO stopped on
+# DRT-1231 at scan pins of unchanged nets far from any change: SE pins in
+# two attempts, and an SI pin in the third pass of a third, in which every
+# scan enable net had been routed again. A block that sets eco_full_route
+# routes every net again, as the detailed route stage does.
+if {[info exists eco_full_route] && $eco_full_route && ($rerouted > 0 || $neighbours > 0)} {
+  set full 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set pin_class "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
-      set matched 0
-      foreach pattern $eco_reroute_pins {
-        if {[string match $pattern $pin_class]} {
-          set matched 1
-        }
-      }
-      if {$matched} {
-        odb::dbWire_destroy [$net getWire]
-        incr class_nets
-        break
-      }
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr full
     }
   }
-  puts $eco_log "nets rerouted for their pin class ($eco_reroute_pins): $class_nets"
+  puts $eco_log "full route: $full more nets lose their wires"
 }
+
 save_db $build_dir/12_eco_placed.odb
 close $eco_log
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt

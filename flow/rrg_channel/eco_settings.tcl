@@ -18,6 +18,5 @@ set eco_neighbour_reach 2.0
 # Routes run again after a pin without an access point (DRT-1231).
 set eco_access_retries 2
 
-# Nets with a pin of these classes are routed again whenever the ECO routes
-# (flow/common/eco.tcl, r24's DRT-1231 at scan enable pins).
-set eco_reroute_pins {SDF*/SE}
+# Every net is routed again when the ECO routes (flow/common/eco.tcl).
+set eco_full_route 1
