@@ -45,8 +45,8 @@ proc net_loads {net} {
 }
 
 # Late arrivals at the register clock pins below a net, through buffers and
-# clock gates.
-proc branch_arrivals {net} {
+# clock gates, without the branches below the nets in stops.
+proc branch_arrivals {net {stops {}}} {
   set arrivals {}
   set pending [list $net]
   while {[llength $pending]} {
@@ -61,7 +61,10 @@ proc branch_arrivals {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master]} {
-        lappend pending [[$inst findITerm Y] getNet]
+        set out [[$inst findITerm Y] getNet]
+        if {$out ni $stops} {
+          lappend pending $out
+        }
       } elseif {[string match ICG* $master]} {
         if {[[$iterm getMTerm] getName] eq "CLK"} {
           lappend pending [[$inst findITerm GCLK] getNet]

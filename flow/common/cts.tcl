@@ -370,7 +370,7 @@ if {$designed_tree} {
     estimate_parasitics -placement
     set means {}
     foreach net $branch_nets {
-      set arrivals [branch_arrivals $net]
+      set arrivals [branch_arrivals $net [lsearch -all -inline -not -exact $branch_nets $net]]
       dict set means $net [list [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
       set step $delay_step
       if {[dict exists $chains $net]} {
