@@ -65,11 +65,11 @@ set droute_end_iteration 64
 # 390 ps against 320, on the scan enable of the delay lines and long scan
 # hops) and 5 hold endpoints down to -5.6 ps that the global route's
 # estimate had kept inside. Both are repaired before the detailed route,
-# with a 20% electrical margin and a 10 ps hold margin. In r24 one endpoint
-# still fell from that margin to -3.0 ps at FF on the routed extraction,
-# and 17 more ended within the ECO's 5 ps, so the margin is 15 ps.
+# with a 20% electrical margin and a 10 ps hold margin. A 15 ps margin put
+# 10,988 endpoints under it, most of them delay-line flops at 11 to 15 ps
+# (r27), so the few routed misses are left to the ECO.
 set gr_electrical_margin 20
-set gr_hold_margin 15
+set gr_hold_margin 10
 
 # VIEWS
 set early_abstract 1
