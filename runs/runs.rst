@@ -139,7 +139,43 @@ r25   dessie_rrg   a025f1a   global      fit weight        -301.9    --        +
 r25   dessie_rrg   c1808d2   global      read words        -310.2    --        +28.8 3,282     --   --
                              route       registered and    (after              (trial)
                              trial       chained           the tree)
+r26   rrg_channel  3d45b5e   ECO         909 scan enable   --        --        --    --        --   --
+                                         nets routed
+                                         again; stopped
+                                         on DRT-1231 at
+                                         an SI pin
+r27   rrg_channel  8509915   clock tree  root gate force   +8.2      0         +7.8  --        --   --
+                             repair      register, 6,239
+                                         hold buffers
+r27   rrg_channel  d189e12   global      rebuilt on a new  +9.7      0         +10.0 0         --   --
+                             route       machine; no
+                                         overflow, 30.57%
+r27   rrg_channel  d189e12   detailed    64 passes, 56     --        --        --    --        1    --
+                             route       min, 46.7 GB
+r27   rrg_channel  d189e12   ECO         9 flops resized,  +30.2     0         -9.7  --        0    --
+                                         11 hold buffers,
+                                         every net routed
+                                         again, 52 min
+r27   rrg_channel  d189e12   signoff     FAIL: slew at 23  +37.2     0         -9.7  --        PASS --
+                                         pins, hold at 7
+                                         FF endpoints,
+                                         port skew 103 ps
+r28   dessie_rrg   d189e12   clock tree  trunk-centre      -109.8    -805      +32.3 --        --   --
+                             repair      branches, 7,980
+                                         hold buffers
+r28   dessie_rrg   d189e12   global      30 iterations,    -4,280.4  --        --    3         --   --
+                             route       3 gcells over;    (before
+                                         repair not        repair)
+                                         finished
+r28   rrg_channel  d189e12   ECO pass 2  stopped on        --        --        --    --        --   --
+                                         DRT-1231 after
+                                         one retry; not
+                                         committed
 ===== ============ ========= =========== ================= ========= ========= ===== ========= ==== =========
+
+``runs/signoff.csv`` is written by ``signoff run signoff/rrg_channel.toml
+--record`` (r27's layout); ``signoff``'s record check compares later runs
+with it.
 
 Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,
 ``r03_partition_placement.rst``, ``r04_top_placement.rst``,
@@ -152,4 +188,6 @@ Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,
 ``r18_top_global_route_iterations.rst``, ``r19_partition_eco_route.rst``,
 ``r20_partition_rebuilt.rst``, ``r21_top_narrow_spine.rst``,
 ``r22_partition_port_leaves.rst``, ``r23_top_band_capacity.rst``,
-``r24_partition_trunk_repeaters.rst``, ``r25_top_weight_select.rst``.
+``r24_partition_trunk_repeaters.rst``, ``r25_top_weight_select.rst``,
+``r26_partition_eco_access.rst``, ``r27_partition_root_force.rst``,
+``r28_top_route_partition_eco.rst``.

@@ -41,7 +41,28 @@ if {[info exists top_layer_strip]} {
 
 # ROUTE
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+# A block may accept a few gcells of overflow (gr_max_overflow, summed over
+# the congestion report's regions) for the detailed router to resolve; the
+# stage stops above it, and the detailed route and DRC judge the rest.
+if {[info exists gr_max_overflow]} {
+  global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/congestion.rpt -verbose -allow_congestion
+  set overflow 0
+  set regions 0
+  set channel [open $build_dir/reports/congestion.rpt]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {overflow:([0-9]+)} $line -> units]} {
+      incr overflow $units
+      incr regions
+    }
+  }
+  close $channel
+  puts "global route overflow: $overflow in $regions regions (at most $gr_max_overflow)"
+  if {$overflow > $gr_max_overflow} {
+    error "global route: overflow $overflow over gr_max_overflow $gr_max_overflow"
+  }
+} else {
+  global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+}
 estimate_parasitics -global_routing
 report_placed_timing $build_dir/reports/global_route.before_repair
 

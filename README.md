@@ -21,42 +21,43 @@ cross in four 18-bit beats and the selected table one entry a cycle
 (review finding C10), and at commits `a025f1a`, `019a2ef` and `c1808d2`
 (review finding C11), where the threshold fit's weight and the register
 reads are selected in the channel register blocks, chained along the spine
-and registered there. The partition's RTL has not changed since `7bb887a`.
+and registered there. The partition's RTL changed last at commit
+`f8755f2`, where the root clock gate gets its own force register.
 
-The partition was rebuilt from an empty build folder with the flow of
-commit `1721d11` (r24): clock wires over 50 um get repeaters, the delay
-chains are LVT, and M6 is left to the top in a 60 um strip along the spine
-edge. It routed clean in 1 h 53 min, then ECO, fill, GDS and views.
-Its ECO stopped twice on pins without an access point, and its third
-attempt was stopped before this landing, so r24 has no GDS, views or
-`signoff`; the last signed-off partition is r20's, whose open items
-stay in `signoff/pending`. The top's band overflow in the two-iteration trial fell from
-46,741 (r23) to 10,989 with the fit's weight selected in the blocks
-(r25), and to 3,282 with the channel blocks' read words registered and
-chained along the spine. Each figure names the run record in `runs/` that
-made it and the commit it ran on.
+The machine was replaced before this landing, and every build result went
+with it. The partition was rebuilt from synthesis in an empty build folder
+with the flow of commit `d189e12` (r27): the root clock gate has its own
+force register, and the ECO routes every net again once it has changed
+anything. The ECO's route came out clean, and `signoff` on that layout
+passes DRC, LVS, equivalence, IR, power, routing and every gate-level run
+(BIST included); it fails on slew at 23 pins and leaves hold at 7 FF
+endpoints and the port registers' spread open (r27, r28). The top was
+built with the same flow through its global route, which ends with 3
+gcells over by one track each, against 3,282 in r25's two-iteration trial
+(r28). Each figure names the run record in `runs/` that made it and the
+commit it ran on.
 
 | Target | Specification | `rrg_channel` | `dessie_rrg` | Source |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.25 ns | setup WNS +34.2 ps on the routed extraction before the ECO (flow `1721d11`); r20's routed and signed-off figure was +48.7 ps | setup WNS -310.2 ps after the tree, on `channel_reset_n` into a partition's `rst_n`, against the partition's unrepaired clock-tree view, with a placement for wire length (`c1808d2`) | r24, r25 |
-| Hold at SS and FF | met | before the ECO: +12.7 ps SS, -3.0 ps FF, 6,588 hold buffers; the ECO (hold to 5 ps) had not finished (`1721d11`). r20's `signoff`: 73 of 81,209 endpoints at FF (-21.7 ps) | +70.4 ps SS, +28.8 ps FF after the tree (`c1808d2`) | r24, r25 |
-| Register latency at SS | within about 100 ps | mean 472 ps on the placement estimate after the tree, with repeaters on clock wires over 50 um (`1721d11`); the routed spread is not measured yet | spine 1,078 to 1,296 ps, partition pins 657 to 666 ps | r24, r11 |
+| Core clock at SS, 5% OCV | 1.25 ns | setup WNS +37.2 ps, `signoff` on the routed layout (`d189e12`) | setup WNS -109.8 ps after the clock tree repair, on `channel_reset_n[4]` into `u_ch4/rst_n` (`d189e12`); -4,280.4 ps on `scan_en` on the global route's estimate before its repair, which had not finished | r27, r28 |
+| Hold at SS and FF | met | `signoff`: met at SS and TT; 7 of 81,211 endpoints at FF (-9.7 ps), from the flops that the ECO resized (`d189e12`) | +70.1 ps SS, +32.3 ps FF after the clock tree repair in the flow's report, which prints the first path it finds rather than the worst (r28); 7,980 hold buffers (`d189e12`) | r27, r28 |
+| Register latency at SS | within about 100 ps | port registers up to 103.3 ps from the mean (481.4 ps) at SS, 34 of 273 over the 62.5 ps bound (`signoff`, `d189e12`) | spine branches at 1,168.0 and 1,170.5 ps mean, partition clock pins 610.1 to 620.1 ps, placement estimate (`d189e12`) | r27, r28 |
 | Constraints, every mode and corner | budgets, 38/8 ps, derates | `signoff --early` PASS (sdc, constrained, exceptions, `d5a63b7`) | `signoff --early` PASS on the netlist | r20, CI |
-| Benches, every run | pass | 13 of 13 items pass | 16 of 16 items pass (`c1808d2`) | `make function-ch`, `make function-top` |
-| Coverage | 90% of lines and branches | 100% and 100%, 2 exclusions (`dbf15d6`) | 100% and 100% (1,423 lines, 610 branches), 7 exclusions (`c1808d2`) | `make function-ch`, `make function-top` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`36d8203`) | 27 of 30, 14 of 20 (`c1808d2`) | `make function-ch`, `make function-top` |
-| Four-state reset | control outputs known | 17 of 17 | 8 of 8 (`c1808d2`) | `make four-state` |
+| Benches, every run | pass | 13 of 13 items pass (`signoff`, `d189e12`) | 16 of 16 items pass (`d189e12`) | r27, `make function-top` |
+| Coverage | 90% of lines and branches | 100% and 100% (927 lines, 398 branches), 2 points excluded (`d189e12`) | 100% and 100% (1,425 lines, 610 branches), 7 exclusions (`d189e12`) | r27, `make function-top` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`d189e12`) | 28 of 30, 14 of 20 (`d189e12`) | r27, `make function-top` |
+| Four-state reset | control outputs known | 17 of 17 (`d189e12`) | 8 of 8 (`d189e12`) | `make four-state` |
 | Iteration at 64 lanes | 576 cycles or less | 544 (1,088 at 32 lanes) | 544 | `test=virus` |
 | Layer turnaround | 8 cycles or less | 8 | 8 | `test=virus` |
-| Synthesized cells | 1.5 x planned (94,000 partition) | 99,034 synth cells, `signoff --only size` PASS (`dbf15d6`) | 44,027 cells, buffers included | r01 |
-| SLVT share | 28% or less | 18.9% after placement | 20.9% after placement | r03, r04 |
+| Synthesized cells | 1.5 x planned (94,000 partition) | 93,819 cells, buffers and ties aside, `signoff` size PASS (`d189e12`) | 44,027 cells, buffers included | r27, r01 |
+| SLVT share | 28% or less | 17.4% of the routed layout's cells (`d189e12`) | 20.9% after placement | r27, r04 |
 | Die outline | frozen at the RTL freeze | 269.136 x 179.280 um (48,251 um2), 53.0% at synthesis | 1,117.152 x 384.480 um (429,523 um2) | floorplan |
-| Global route | no overflow | none, 30.44% of the derated tracks with M6 left to the top in a 60 um strip; setup -8.2 ps, hold +20.6 ps SS, +10.0 ps FF after its repair (`1721d11`) | 3,282 in a two-iteration trial after the tree (`c1808d2`), against 46,741 (r23) and 250,179 (r21); the flow's 30-iteration route of the same database was still running at this landing | r24, r25 |
+| Global route | no overflow | none, 30.57% of the derated tracks, with M6 left to the top in a 60 um strip (`d189e12`) | 3 gcells over by one track after 30 iterations, in the register block band beside channel 6 (`d189e12`), against 3,282 in r25's trial | r27, r28 |
 | Scan shift | every chain | 4 chains through 19 lockup latches, with the top | 34 of 34 chains, 665 lockup latches, placed database | `make scan-shift-top` |
-| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | own drop on r15's routed database at 1.25 x (124.0 mW, every pin annotated): 2.36 mV VDD (0.34%), 2.08 mV VSS (0.30%), fed at its M6 pins; not yet in place (`ae7dff4`) | grid-only trial 0.71% VDD, 0.60% VSS at 1.0 x | r16, r02 |
+| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.5 mW, every pin annotated): 2.18 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins; not yet in place (`d189e12`) | grid-only trial 0.71% VDD, 0.60% VSS at 1.0 x | r27, r02 |
 | Idle cell power | 15% of full load | 3.14% of the block's virus power (top and eight partitions, clock tree in), on the first pass's clock-tree databases (RTL `26d80b8`) | same figure | `make idle-power` |
-| BIST on the final netlist | pass | the routed netlist passes all 20 `signoff` gate-level runs from every start, BIST included (`4414442`) | passes on the RTL | r20 |
-| DRC, LVS, GDS, hand-off views | clean | r24: detailed route clean, ECO not finished, so no GDS or views of this layout. r20 (`4414442`): `signoff` DRC PASS, LVS PASS, equivalence with the synthesized netlist and the RTL PASS, routing PASS | not run | r24 |
+| BIST on the final netlist | pass | the routed netlist passes all 10 `signoff` gate-level runs from every start, BIST included, as does the synthesized one (`d189e12`) | passes on the RTL | r27 |
+| DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS, routing PASS; GDS and views built (`d189e12`) | not routed to the end | r27 |
 
 ## Status
 
@@ -112,99 +113,94 @@ Closed:
   ECO stage only touches up (r19, r20).
 - The ECO stage on the routed database (`make eco-ch`): the reset term at
   the root gate where the netlist predates it, splits of clock nets over
-  65 ps at SS, resizing of the drivers over the slew limit, and hold
-  repair to 5 ps, followed by an incremental route that retries after a
-  pin without access point and is skipped when nothing changed.
-- The partition's routed layout (r20), rebuilt from an empty build folder:
-  `signoff` passes DRC, LVS, equivalence, IR, power, routing, grid,
-  structure, placement, macros, crossings, corners, parasitics and the
-  constraint checks. Every gate-level run (BIST included) passes, and no
-  slew or capacitance miss is left (r16 had 52 pins); those two checks
-  failed only on their stale pending rows, which are removed. `signoff` 1.6d's drc no longer
-  cuts shapes at its window edges, so its `tool:` row is removed;
-  `make drc-windows-ch` stays for a marked window.
+  65 ps at SS, resizing of the drivers over the slew limit and hold
+  repair to 5 ps. A block may have it route every net again once it has
+  changed anything (`eco_full_route`), which the partition does, since its
+  incremental route stopped on pins without an access point far from the
+  changes (DRT-1231, r24 and r26); otherwise it routes the changed nets
+  and their neighbours, retrying after such a pin.
+- The partition's root clock gate has its own force register, and the
+  reset pin still opens it directly (`rtl/rrg_clock_ctrl.sv`, r27): the
+  reset's setup at the gate went from -44.7 ps to +8.2 ps after the clock
+  tree repair and +37.2 ps routed, and the clock tree views ask the top
+  for `rst_n` 328 ps before the clock instead of 478 ps.
+- The partition rebuilt from synthesis on the replaced machine (flow
+  `d189e12`, r27): global route without overflow, detailed route with one
+  marker left, the ECO's full route clean, fill, GDS and views. `signoff`
+  passes DRC, LVS, equivalence with the synthesized netlist and the RTL,
+  IR, power, routing, grid, structure, placement, macros, crossings,
+  corners, parasitics, the constraint checks, the benches, coverage,
+  mutants and all 20 gate-level runs (BIST included). `signoff` 1.6d's drc
+  no longer cuts shapes at its window edges; `make drc-windows-ch` stays
+  for a marked window.
+- The top's clock tree branches start at the trunk's centre (r28): the
+  eight partition clock pins arrive within 10 ps of each other at 615 ps,
+  and the spine's branches one partition insertion delay later; the
+  clock tree repair needs 7,980 hold buffers, against 10,204 before.
 
 Open (each with its figure in `signoff/pending` where `signoff` checks it):
 
-- The partition of r24 is routed clean (flow `1721d11`) but its ECO did
-  not finish: the incremental route stopped twice on scan enable pins of
-  delay-line flops without an access point (DRT-1231), each time in other
-  lanes, and each attempt takes about 25 minutes. Before the ECO: setup
-  +34.2 ps, hold +12.7 ps SS and -3.0 ps FF, 38 pins over the 320 ps slew
-  limit in the decoder's write word path. Two clock nets exceed 65 ps at
-  SS, both feeding a port-register buffer that the clock tree repair hung
-  115 and 145 um from its tap (158.7 ps on the syndrome trunk), which the
-  ECO's split leaves alone since it needs two sinks. Next: merge branch
-  `next-root-force` (root gate term, near taps, repeater for a lone far
-  clock buffer), rebuild from synthesis, and find why the ECO's route
-  finds new scan enable pins without access in other lanes at each retry.
-- The signed-off figures are still r20's (flow `4414442`): hold misses at
-  73 of 81,209 endpoints at FF (-21.7 ps), 23 at TT, 6 at SS, from
-  `rst_n` and `sp_cfg_table` into port registers on late leaves, and port
-  registers up to 95.9 ps from the mean at SS with clock slew 82 ps at TT
-  on the output stage's leaves.
-- The reset pin at the partition's root gate: synthesis shares the pin's
-  term with the functional resets (a NAND2 of `rst_n` and `func_rst_n`),
-  and the placer puts it among the units, 88 um from the gate. The path
-  missed setup by 44.7 ps after the clock tree repair and came out at
-  +34.2 ps routed (r24). Branch `next-root-force` gives the gate its own
-  copy of `gate_force` (a trial from synthesis met +6.9 ps after the
-  repair) and keeps port-register taps within 50 um of their buffers; it
-  is not yet built into the partition.
-- Dangling cells: after the partition's clock tree repair 56 nets have a
-  driver and no load (51 repair buffers, four tie cells and the clock leaf
-  buffer `clkbuf_leaf_29_clk_free`, whose sinks all moved to port-register
-  leaves). The flow does not remove them yet.
-- The top does not route yet. A two-iteration global route after the
-  clock tree repair overflows by 3,282 (r25), against 250,179 for r21's
-  stock flow: the partition leaves M6 in a 60 um strip along its spine
-  edge, the top's M6 straps stop at the partitions, the top is placed for
-  wire length and the register file selects, registers and chains in the
-  channel blocks. Most of the rest lies around the register file between
-  x = 600 and 700 um. The flow's global route of 30 iterations on the same database was started and had not ended at this landing.
-- At the top's clock tree stage (r25), `channel_reset_n[4]` into the
-  partition's `rst_n` misses setup by 310.2 ps. The partition's clock tree
-  view, written before its repair, asks for `rst_n` 530 ps before the
-  clock at SS, and the top's placement is no longer timing-driven (r21 had
-  -18.8 ps with a timing-driven one). The output slice's `skid_valid`
-  paths into the spine stages' clock gates are met now; `m_axis_tready`
-  into the output slice's gate misses by 44.5 ps.
+- Partition, on r27's layout (flow `d189e12`): `signoff` fails on slew
+  over 320 ps at 23 read rotator pins (worst 329.3 ps at SS) and leaves
+  hold at 7 of 81,211 FF endpoints (-9.7 ps) open. Both come from the
+  ECO: it timed the nets of the cells it resized with their old extracted
+  wires, since the nets keep their names, and then routed every net
+  again, which moved their wires and the rotator's (r28). Next: the ECO
+  times changed nets from the estimate and keeps a margin for the route
+  that follows. A second ECO pass with an incremental route stopped on
+  DRT-1231 again and is not committed (r28).
+- Partition clocks: port registers up to 103.3 ps from the mean at SS
+  (`cfg_early_term`), 34 of 273 over the 62.5 ps bound; r20 had 95.9 ps.
+  That register's leaf sits behind three of the repeaters that the clock
+  tree stage puts on clock wires over 50 um after it has balanced the
+  branches, 83 ps in all (r28). Next: balance after the repeaters.
+- Dangling cells: after the partition's clock tree repair some nets have
+  a driver and no load (56 in r24: repair buffers, tie cells and a clock
+  leaf buffer whose sinks moved to port-register leaves). The flow does
+  not remove them yet; they were not counted again on r27.
+- The top's global route ends with 3 gcells over by one track each, in
+  the register block band beside channel 6; the stage accepts up to 3
+  (`gr_max_overflow`) and leaves them to the detailed route (r28). On the route's estimate before
+  its repair, `scan_en` into the scan enable pins and `scan_out` misses
+  setup by up to 4,280.4 ps; the stage's `repair_design` had run for over
+  30 minutes without progress at this landing, so the top has no repaired
+  global route, detailed route, GDS or views yet.
+- At the top, `channel_reset_n[4]` into the partition's `rst_n` misses
+  setup by 109.8 ps after the clock tree repair: the reset registers sit
+  on the spine's branch, about 555 ps later than the partition clock pins
+  (r28). Next: put them on the partition branch. `m_axis_tready` into the
+  output slice's gate misses by 71.2 ps, and a lockup latch into the
+  register file's scan input by 67.6 ps.
+- The top's hold at the partition boundary reads optimistic by at least
+  14 ps at FF and 26 ps at SS, since the partition's Liberty gives its
+  clock-to-output arcs as late arcs only (r28).
 - The spine's registers spread over 218 ps at the top, and the spine runs at
   1.15 ns of latency behind the 662 ps trunk (r11).
 - IR in place, idle power and flat timing wait for the routed top. On
-  r20's routed partition, `signoff`'s ir gives its own drop as 1.91 mV
-  (0.27%) with ideal supplies at its M6 pins, at 139.35 mW.
+  r27's routed partition, `signoff`'s ir gives its own drop as 2.18 mV
+  (0.31%) with ideal supplies at its M6 pins, at 139.5 mW.
 - Mutants that survive the benches (the bars are met). At the top
-  (`make function-top` on the RTL of `c1808d2`, before its order table
-  became a flat vector; the two were proved equal): 27 of 30 and 14 of 20,
-  with the control count on its bar. The RTL change of `a025f1a` let one
-  control mutant through that the bench had caught before only by chance:
-  the bin report's port reset removed in one partition, which shows at the
-  top only when the core reset is a single edge. `+test=reset_core` now
-  applies such a reset with the register port idle (the plan's Resets
-  section allows far less than the 16 cycles for the `clk` domain, which
-  the `cfg_clk` side sets) and catches it; the run uses a reset shorter
-  than the interface's minimum. The top's bench runs now take 46 s in all,
-  and `signoff` notes that over 40 s slows the gate-level and mutant runs.
-  The other survivors are those of `340b4b9`: a
-  partition's `test_mode_q` reset value, its `mbist_done` bit in the AND
-  (equal to its column neighbour's), `discard` stuck at 1 (every access
-  runs twice with the same result), an early `element_end` in one
-  partition's BIST (the macros have no faults), three decoder control
-  mutants that make one stray pipeline pulse or extra idle reads, a pipe
-  stage's value after `skid_valid <= 1'b1` stuck at 1, which is the value
-  that statement already gives (not examined further),
-  and the table sender's reset of `busy` and `index` removed. That last
-  one escapes `+test=reset_table` because a core reset of the 16 cycles
-  that the interface requires lets the cut round finish into a receiver
-  still in reset; `make unit-spine`, whose resets are 1 to 3 cycles, fails
-  on it with 4,037 of 454,429 checks. In the partition (`36d8203`, and again on
-  `7bb887a`): 27 of 30 and 17 of 20; survivors are a lane gate's test pin
-  (power only), two pipeline valid resets, one iteration bit that is
-  correct at the step that uses it, one equivalent load, and one stray
-  count that the next codeword clears. The control sample changes with the
-  design, so the top's control count fell from 16 to 14 with the new
-  spine units.
+  (`make function-top` on `d189e12`): 28 of 30 and 14 of 20, with the
+  control count on its bar. Survivors: `discard` stuck at 1 (every access
+  runs twice with the same result); one partition's `mbist_done` bit in
+  the AND (equal to its column neighbour's); an early `element_end` in one
+  partition's BIST (the macros have no faults); a pipe stage's value
+  after `skid_valid <= 1'b1` stuck at 1, which is the value that statement
+  already gives; three decoder sequencer control mutants (a constant bit
+  in a reset condition, `busy && live` stuck at 1, a reset condition stuck
+  at 0), which differ from the earlier run's three and were not examined
+  one by one; and the table
+  sender's reset removed, which escapes `+test=reset_table` because a core
+  reset of the 16 cycles that the interface requires lets the cut round
+  finish into a receiver still in reset; `make unit-spine`, whose resets
+  are 1 to 3 cycles, fails on it. The control sample changes with the
+  design. In the partition (`signoff` on `d189e12`): 27 of 30 and 17 of
+  20; survivors are a lane gate's test pin (power only), two pipeline
+  valid resets, one iteration bit that is correct at the step that uses
+  it, one equivalent load, and one stray count that the next codeword
+  clears. These were not examined again one by one on `d189e12`. The
+  top's bench runs take 46 s in all, and `signoff` notes that over 40 s
+  slows the gate-level and mutant runs.
 - CI time (design review C8): the CI of `a707d67` took 28 minutes
   (1,659 s). A rehearsal of `.ci/run` on a clean clone of `456003d` with an
   empty HOME, on this machine with nothing else running, passed 10 of 10
