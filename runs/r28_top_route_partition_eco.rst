@@ -76,8 +76,14 @@ reads -4,280.4 ps, all of it on ``scan_en`` into the scan enable pins and
 estimate had -109.8 ps on a reset path. The stage's ``repair_design``,
 which should buffer that net, had run for more than 30 minutes without
 a line of progress at this landing, so the global route has no repaired
-database yet and the detailed route has not started. Not yet read: why
-the scan enable tree comes out so slow on the route's estimate.
+database yet and the detailed route has not started. One such path,
+from ``scan_en`` (timed against ``clk``) into ``u_reg_port``'s
+``held_wdata[26]`` scan enable (a ``cfg_clk`` register), runs through
+the input buffer, eight hold buffers and a chain of ten or more
+repeaters whose wires take up to 350 ps a segment on the route's
+estimate. Not yet read: why the clock tree repair's placement estimate
+did not show it, and whether the scan enable into the ``cfg_clk``
+registers should be timed from ``clk`` at all.
 
 Top: hold at the partition boundary
 -----------------------------------
