@@ -81,9 +81,16 @@ from ``scan_en`` (timed against ``clk``) into ``u_reg_port``'s
 ``held_wdata[26]`` scan enable (a ``cfg_clk`` register), runs through
 the input buffer, eight hold buffers and a chain of ten or more
 repeaters whose wires take up to 350 ps a segment on the route's
-estimate. Not yet read: why the clock tree repair's placement estimate
-did not show it, and whether the scan enable into the ``cfg_clk``
-registers should be timed from ``clk`` at all.
+estimate. Read further down the same report, the scan enable net is
+not a tree but a chain: about 60 buffers in series, most driving 50 to
+150 loads each and the next buffer, with single wires of 277 to
+1,285 ps, and the path reaches 10.4 ns against the flow's 10 ns bound
+from the test inputs (``constraints/dessie_rrg.sdc``, flow only). The
+placement-time repair built that chain from the net's fanout; on the
+placement estimate its wires were short enough to pass. Next step: build
+the scan enable distribution as a tree (or one register stage per
+column), before the global route. Not yet read: why the placement
+estimate and the route's estimate differ this much on these wires.
 
 Top: hold at the partition boundary
 -----------------------------------
