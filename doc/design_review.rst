@@ -379,7 +379,9 @@ for the top.
      - A designed tree: unit gates beside the root gate, one tree a
        branch, and a delay chain ahead of each tree to a common mean
        (plan, Partition clock tree).
-     - r10 (branch means, register spread, hold before repair)
+     - r10 (branch means, register spread, hold before repair); r27
+       (6,239 hold buffers, port registers 103.3 ps from the mean after
+       routing, still open, cause in r28)
    * - C3
      - Scan hops carry most of the hold misses.
      - Chains were stitched by location across gated clock domains, so
@@ -399,8 +401,9 @@ for the top.
      - An H-tree trunk along the spine's middle reaches the eight partition
        clock pins, and the spine's tree is delayed to the trunk's arrival
        plus the partitions' insertion delay from their slow view. Hold
-       repair runs uncapped.
-     - r11
+       repair runs uncapped. The spine's branches start at the trunk's
+       centre, with the ungated registers on a branch of their own.
+     - r11, r28 (partition pins within 10 ps, 7,980 hold buffers)
    * - C5
      - The four-state check could not run.
      - Icarus rejects a part-select behind a variable index in
