@@ -209,8 +209,10 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   steps in 17 minutes (1,020 s). A rehearsal on a clean clone of `da37ebd`,
   with a 4-thread global route of the top running beside it, passed 10 of
   10 steps in 29 minutes (1,736 s), the partition's flow lane being the
-  longest (1,734 s) and the top's function checks next (1,325 s). The
-  CI's own figure for this landing is not known yet.
+  longest (1,734 s) and the top's function checks next (1,325 s). CI
+  took 972 s at the last landing (`d189e12`). A rehearsal on a clean clone
+  of `ea1e89f` with an empty HOME, with the top's global route running
+  beside it, passed 10 of 10 steps in 17 minutes (1,011 s).
 
 ## Building and testing
 
