@@ -74,9 +74,11 @@ reads -4,280.4 ps, all of it on ``scan_en`` into the scan enable pins and
 ``scan_out`` (``u_reg_port`` -3,384.0 ps, ``u_out_arbiter`` -2,004.8 ps,
 ``u_reg_file`` -1,637.5 ps), where the clock tree repair's placement
 estimate had -109.8 ps on a reset path. The stage's ``repair_design``,
-which should buffer that net, had run for more than 30 minutes without
-a line of progress at this landing, so the global route has no repaired
-database yet and the detailed route has not started. One such path,
+which should buffer that net, took about an hour (17:59 to about 19:00
+with no line of progress in its log), and the stage's incremental route
+and timing repairs after it had not finished at this landing, so the
+global route has no repaired database yet and the detailed route has not
+started. One such path,
 from ``scan_en`` (timed against ``clk``) into ``u_reg_port``'s
 ``held_wdata[26]`` scan enable (a ``cfg_clk`` register), runs through
 the input buffer, eight hold buffers and a chain of ten or more

@@ -164,8 +164,8 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   its repair, `scan_en` into the scan enable pins and `scan_out` misses
   setup by up to 4,280.4 ps, since the placement-time repair buffered the
   net as a chain of about 60 buffers rather than a tree (r28); the
-  stage's `repair_design` had run for over
-  30 minutes without progress at this landing, so the top has no repaired
+  stage's `repair_design` took about an hour, and the stage's later
+  repairs had not finished at this landing, so the top has no repaired
   global route, detailed route, GDS or views yet.
 - At the top, `channel_reset_n[4]` into the partition's `rst_n` misses
   setup by 109.8 ps after the clock tree repair: the reset registers sit
