@@ -465,6 +465,15 @@ away from its own transitions.
 ``cfg_rst_n`` must be low for at least 4 ``cfg_clk`` cycles with ``cfg_clk``
 running. That passes its synchronizer with margin.
 
+The spine's register for each partition's ``rst_n`` (``channel_reset_n``)
+stands beside that partition's ``rst_n`` pin. The partition times the pin
+against its root clock gate, which is clocked about 500 ps before its
+registers, and its clock tree view asks for the reset 328 ps before the
+clock at the partition's pin. The same register also resets the channel's
+spine stages up to the east end, and placed among those loads, a west
+column's register missed the partition's setup time by up to 110 ps
+(run record r28).
+
 Parking
 -------
 
@@ -509,6 +518,15 @@ chains and the spine two, one on ``clk`` and one on ``cfg_clk``, which gives
   bypasses them so that the reset pin drives the reset directly.
 * ``scan_out`` is gated by ``scan_en``, and ``mbist_done`` and
   ``mbist_fail`` by ``mbist_en``, so they are constant outside their modes.
+
+At the top, ``scan_en`` reaches every scan flop and clock gate of the
+spine and the partitions' ``scan_en`` pins, along the whole die. After
+global placement it gets a buffer tree by recursive bisection of its
+loads: each leaf buffer drives at most 48 loads that lie near each other,
+and each buffer above it drives four. ``repair_design`` then buffers the
+long wires between the levels. Left to ``repair_design`` alone, the net
+became a chain of about 60 buffers, each driving 50 to 150 loads and the
+next buffer (run record r28).
 
 A partition chain is planned at about 9,250 flops, about 93 us of shift.
 ``SDFHx1`` has only a ``QN`` output, so the chains invert where the flow uses

@@ -23,6 +23,12 @@ foreach corner $lib_corner {
 est::set_parasitics_src detailed_routing
 report_placed_timing $build_dir/reports/eco.before
 report_hold_slack $build_dir/reports/eco.before
+# The full route that follows moves wires, and r27's moved 23 read rotator
+# pins from under the 320 ps limit to up to 329.6 ps (r28). A block may set
+# a tighter limit for the ECO's slew repair (eco_slew_limit, ps).
+if {[info exists eco_slew_limit]} {
+  set_max_transition $eco_slew_limit [current_design]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/eco.before.electrical.txt
 
 # PIN SIGNATURES
@@ -175,10 +181,32 @@ close $report
 # HOLD
 # The edits above were made outside the resizer, which then refuses to run
 # (EST-0104) until the parasitics are estimated again. The extracted ones are
-# read back over the estimate, so only the changed nets keep estimates.
+# read back over the estimate, except for the nets whose pins the edits
+# changed: a resized cell keeps its nets' names, and r27's ECO timed the
+# resized write_word flops' outputs with their old 23 fF wires, saw +26.8 ps
+# of hold and got -9.7 ps once they were routed again at 13.5 fF (r28).
+# Those nets keep the placement estimate (scripts/spef_drop_nets.py).
 estimate_parasitics -placement
+set edited [net_signatures $block]
+set changed_nets {}
+dict for {name pins} $edited {
+  if {[dict exists $before $name] && [dict get $before $name] ne $pins && [$block findNet $name] ne "NULL"
+      && [[$block findNet $name] getWire] ne "NULL"} {
+    lappend changed_nets $name
+  }
+}
+set spef $build_dir/12_detail_route.spef
+if {[llength $changed_nets]} {
+  set list_file $build_dir/reports/eco.estimated_nets.txt
+  set channel [open $list_file w]
+  puts $channel [join $changed_nets \n]
+  close $channel
+  set spef $build_dir/12_eco_edited.spef
+  puts $eco_log [exec python3 $project_root/scripts/spef_drop_nets.py $build_dir/12_detail_route.spef $list_file $spef]
+  puts $eco_log "nets timed from the estimate after the edits: [llength $changed_nets]"
+}
 foreach corner $lib_corner {
-  read_spef -corner $corner $build_dir/12_detail_route.spef
+  read_spef -corner $corner $spef
 }
 est::set_parasitics_src detailed_routing
 report_hold_slack $build_dir/reports/eco.edited

@@ -65,5 +65,20 @@ set bump_size 16.0
 
 # PLACEMENT
 set place_density 0.6
+# Nets with more than 1,000 loads get a buffer tree after global placement
+# (flow/common/fanout_tree.tcl): the scan enable (12,114 loads) and the hub
+# reset (2,188). repair_design alone made chains of them: about 60 buffers
+# on the scan enable, which missed the flow's 10 ns bound on the global
+# route's estimate (r28), and about 30 on the hub reset, 2.1 ns long on the
+# placement estimate (r29).
+set fanout_tree_min_loads 1000
+set fanout_tree_leaf 48
+set fanout_tree_leaf_buffer BUFx8_ASAP7_75t_R
+set fanout_tree_node_buffer BUFx8_ASAP7_75t_R
+# Each channel reset register sits beside its partition's rst_n pin: placed
+# among its spine loads, the west columns' missed setup at the partition by
+# up to 109.8 ps after the clock tree repair (r28).
+set partition_pin_registers {channel_reset_n[}
+set partition_pin_register_count 8
 set place_timing_driven 0
 set place_repair_utilization 100

@@ -8,6 +8,11 @@ set eco_clock_reach 25
 set eco_clock_group 20
 set eco_clock_buffer BUFx4_ASAP7_75t_L
 
+# Drivers over 288 ps of slew at SS are resized, a tenth under the 320 ps
+# limit, since the full route moved r27's read rotator pins by up to 3%
+# (r28).
+set eco_slew_limit 288
+
 # Hold is repaired to 5 ps, about what the top's flat timing loses inside a
 # block.
 set eco_hold_margin 5
