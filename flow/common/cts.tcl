@@ -334,6 +334,31 @@ if {$designed_tree} {
     -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr $cts_ndr -repair_clock_nets
 }
 
+# CLONED CLOCK GATES
+# The tree builder clones a clock gate whose sinks lie apart, and gives the
+# clone its parent's input nets. At the top (r29) it left one clone of the
+# output slice's gate with no clock input, so that its registers had no
+# clock. Every input that a clone lacks is joined to its parent's net.
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> parent_name]} {
+    continue
+  }
+  set parent [$block findInst $parent_name]
+  if {$parent eq "NULL"} {
+    error "cloned clock gate [$inst getName]: no parent $parent_name"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      set net [[$parent findITerm [[$iterm getMTerm] getName]] getNet]
+      if {$net eq "NULL"} {
+        error "cloned clock gate [$inst getName]: its parent's [[$iterm getMTerm] getName] is on no net"
+      }
+      $iterm connect $net
+      puts "cloned clock gate [$inst getName]: [[$iterm getMTerm] getName] joined to [$net getName]"
+    }
+  }
+}
+
 # TRUNK REPEATERS
 # The tree builder buffers a clock wire against the cells' 320 ps slew
 # limit, and r22's routed trunks of 85 to 135 um behind one buffer came out

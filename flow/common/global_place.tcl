@@ -45,27 +45,28 @@ if {[info exists partition_pin_registers]} {
       continue
     }
     # The scan flops have only QN, so the pin may lie behind an inverter
-    # or a buffer.
+    # or a buffer, which moves with the register.
     set pin ""
-    set cells [list $inst]
+    set paths [list [list $inst]]
     for {set level 0} {$level < 3 && $pin eq ""} {incr level} {
       set next {}
-      foreach cell $cells {
-        foreach iterm [$cell getITerms] {
+      foreach path $paths {
+        foreach iterm [[lindex $path end] getITerms] {
           if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
             continue
           }
           foreach load [[$iterm getNet] getITerms] {
             set master [[$load getInst] getMaster]
-            if {[$master isBlock]} {
+            if {[$master isBlock] && $pin eq ""} {
               set pin $load
+              set cells $path
             } elseif {[$load isInputSignal] && [regexp {^(INV|BUF)} [$master getName]]} {
-              lappend next [$load getInst]
+              lappend next [concat $path [list [$load getInst]]]
             }
           }
         }
       }
-      set cells $next
+      set paths $next
     }
     if {$pin eq ""} {
       error "partition pin registers: $name drives no partition pin"
@@ -73,10 +74,13 @@ if {[info exists partition_pin_registers]} {
     lassign [$pin getAvgXY] found x y
     set box [[$pin getInst] getBBox]
     set y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? [$box yMin] - $halo : [$box yMax] + $halo}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    puts [format "partition pin register %s beside %s/%s at %.2f %.2f um" $name [[$pin getInst] getName] \
-      [[$pin getMTerm] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    foreach cell $cells {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    puts [format "partition pin register %s beside %s/%s at %.2f %.2f um, with %d cells after it" $name \
+      [[$pin getInst] getName] [[$pin getMTerm] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+      [expr {[llength $cells] - 1}]]
     incr moved
   }
   if {$moved != [llength $partition_pin_registers] * $partition_pin_register_count} {
