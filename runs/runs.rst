@@ -171,6 +171,14 @@ r28   rrg_channel  d189e12   ECO pass 2  stopped on        --        --        -
                                          DRT-1231 after
                                          one retry; not
                                          committed
+r29   rrg_channel  3d42ab4   global      rebuilt again;    +9.7      0         +10.0 0         --   --
+                             route       r27's figures
+r29   dessie_rrg   196d1d5   clock tree  trees on nets     -111.9    -241      +32.3 --        --   --
+                             repair      over 1,000
+                                         loads, resets at
+                                         their pins;
+                                         9,509 hold
+                                         buffers
 ===== ============ ========= =========== ================= ========= ========= ===== ========= ==== =========
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/rrg_channel.toml
@@ -190,4 +198,5 @@ Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,
 ``r22_partition_port_leaves.rst``, ``r23_top_band_capacity.rst``,
 ``r24_partition_trunk_repeaters.rst``, ``r25_top_weight_select.rst``,
 ``r26_partition_eco_access.rst``, ``r27_partition_root_force.rst``,
-``r28_top_route_partition_eco.rst``.
+``r28_top_route_partition_eco.rst``,
+``r29_top_fanout_trees_partition_eco_estimate.rst``.

@@ -1,0 +1,97 @@
+r29: buffer trees on the top's widest nets, channel resets at their pins, and the partition ECO timed from the estimate
+=====================================================================================================================
+
+The machine was replaced again before this run, and both levels were
+built from synthesis in an empty build folder: the partition at 8 threads
+with the flow of ``3d42ab4``, the top at 8 threads with the flow of
+``196d1d5``. The partition's stages up to its detailed route are those of
+r27 (its flow changed only in the ECO), and they gave r27's figures again:
+after the clock tree repair setup +8.2 ps, hold +17.1 ps at SS and +7.8 ps
+at FF with 6,239 hold buffers; after the global route no overflow (30.57%),
+607 hold buffers, setup +9.7 ps, hold +12.3 ps at SS and +10.0 ps at FF.
+
+Top: nets over 1,000 loads
+--------------------------
+
+r28 found the scan enable buffered as a chain of about 60 buffers. Read on
+this run's placement (``reports/global_place.paths.txt`` of a first
+attempt), the hub reset had the same shape: ``hub_reset_n`` into the
+register file's table registers ran through 30 ``BUFx16f`` buffers in
+series, each driving 20 to 39 loads and the next buffer, and arrived at
+2,301.8 ps against 1,177.6 ps (-1,124.1 ps, ideal clocks). The nets of the
+top netlist with more than 100 loads after ``remove_buffers``:
+
+========================================= ======= ==========================
+Net                                       Loads   Kind
+========================================= ======= ==========================
+``scan_en``                               12,114  port, every scan flop and
+                                                  gate test input
+``clk``                                   3,950   clock
+``hub_reset_n``                           2,188   register, the hub's reset
+``u_out_arbiter/slice_in_ready``          284     local
+others                                    100-169 local
+========================================= ======= ==========================
+
+Every net over 1,000 loads that is not a clock now gets a tree after global
+placement (``flow/common/fanout_tree.tcl``): its loads are split in halves
+along the longer side of their box, twice per level, down to groups of 48,
+each driven by a ``BUFx8`` at its centre; ``repair_design`` then buffers
+the wires between the levels. A location that falls inside a partition or
+its 2 um halo is moved to its nearest edge::
+
+    hub_reset_n: 2188 loads, 85 buffers, by depth: 0 1 1 4 2 16 3 64
+    net321: 12114 loads, 341 buffers, by depth: 0 1 1 4 2 16 3 64 4 256
+
+(``net321`` is the scan enable behind its port buffer.) On the placement
+estimate the hub reset's paths left the worst list; the partition's scan
+enable, which the same code would split into 3,413 buffers, is not treated,
+since its own repair already builds a tree.
+
+Top: channel resets beside the partition pins
+---------------------------------------------
+
+Each ``channel_reset_n`` register, and the inverter behind its ``QN``,
+moves beside its partition's ``rst_n`` pin after global placement. The
+first attempt moved only the register: its ``QN`` then ran through eight
+repeaters back to the inverter among the spine loads and missed by
+170.2 ps (detailed placement, ideal clocks); with the inverter moved too,
+the path left the list (detailed placement WNS -7.5 ps, on ``mbist_fail``).
+
+Top: clock tree
+---------------
+
+The tree builder cloned the output slice's main clock gate. In one attempt
+the stage then stopped in the scan stitch by leaf, since a flop of the
+slice was clocked from a net with no driver path to a clock port
+(``clone_1_u_out_arbiter/u_slice/u_main_gate/u_icg`` with no net on its
+clock pin). The stage now joins every input that a clone lacks to its
+parent's net and says so in its log; in the run that followed, the clone
+had its clock input and nothing was joined.
+
+``cts_branches.txt``::
+
+    target 615.4 ps at SS (placement estimate), plus each branch's offset
+    branch                                    sinks    mean     min     max delays
+    clk_free                                   8628  1154.8  1036.7  1536.8     11
+    clk_registers                              3383  1167.3  1137.5  1217.2     13
+    clk_partitions                                8   615.5   610.3   620.7      0
+
+After the clock tree repair: setup -111.9 ps (TNS -241.0 ps, against
+-804.7 ps in r28), hold +70.0 ps at SS and +32.3 ps at FF in the flow's
+report, 9,509 hold buffers at 3,456 endpoints (7,980 in r28)::
+
+    u_reg_file                       -111.9  lockup_latch_386/Q -> u_reg_file/g_channel[5].u_regs/g_table[2].g_entry[7].value[4]$_SDFF_PN1_/SI
+    clone_1_u_out_arbiter             -63.6  m_axis_tready -> clone_1_u_out_arbiter/u_slice/u_main_gate/u_icg/ENA
+    u_out_arbiter                     -13.6  m_axis_tready -> u_out_arbiter/u_slice/u_main_gate/u_icg/ENA
+
+The channel reset paths, -109.8 ps in r28, are no longer among them. The
+worst path is a scan shift hop through a lockup latch, which the flow
+times at the core clock and sign-off in shift mode at 10 ns. The clock
+gate's enable from ``m_axis_tready`` uses the port's 680 ps input delay
+from the mean clock, while the gate is clocked about 200 ps before the
+mean. The hold buffers rose by 1,529. Read from the repaired database in a
+scratch session, the 4,093 cells named ``hold*`` drive, past other hold
+buffers: 1,448 ``D`` pins of scan flops, 226 partition ``sp_cfg_table``
+pins and 128 ``ch_in_data`` pins, 20 scan inputs and no scan enable pin;
+the rest drive other buffers and gates. Why the count rose against r28
+was not found.
