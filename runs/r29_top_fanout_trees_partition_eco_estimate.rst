@@ -95,3 +95,64 @@ buffers: 1,448 ``D`` pins of scan flops, 226 partition ``sp_cfg_table``
 pins and 128 ``ch_in_data`` pins, 20 scan inputs and no scan enable pin;
 the rest drive other buffers and gates. Why the count rose against r28
 was not found.
+
+Top: global route
+-----------------
+
+The flow's global route of this placement (30 congestion iterations at 8
+threads, beside the partition's detailed route) ended with no overflow
+after 1 h 34 min::
+
+    Total         11860423       1275967           10.76%             0 /  0 /  0
+
+The stage then stopped: the router writes its congestion report only when
+it ends with overflow, and the stage's ``gr_max_overflow`` count opened the
+file unconditionally (``couldn't open .../reports/congestion.rpt``). The
+count now takes a missing report as no overflow and stops on a report
+with no region in it (``flow/common/global_route.tcl``). The stage was not
+run again before this landing, so the top has no repaired global route.
+
+The timing on the route's estimate was read instead from a scratch trial
+of two congestion iterations on the same clock tree database (4 threads,
+2,298 gcells over, so its wires are somewhat longer than the full route's)::
+
+    setup WNS  -208.5 ps
+    setup TNS  -35499.8 ps
+    u_reg_file                       -208.5  lockup_latch_386/Q -> u_reg_file/g_channel[5].u_regs/g_table[2].g_entry[7].value[4]$_SDFF_PN1_/SI
+    g_spine[1].u_table_tx            -129.2  hub_reset_n$_DFF_P_/QN -> g_spine[1].u_table_tx/u_sent_gate/u_icg/ENA
+    g_spine[4].g_stage[3].u_stage     -79.8  u_out_arbiter/u_slice/skid_valid$_SDFFE_PP0P_/QN -> g_spine[4].g_stage[3].u_stage/u_skid_gate/u_icg/ENA
+    clone_1_u_out_arbiter            -54.5  m_axis_tready -> clone_1_u_out_arbiter/u_slice/u_main_gate/u_icg/ENA
+    top                              -45.6  channel_reset_n[7]$_DFF_P_/QN -> u_ch7/rst_n
+
+r28's route had -4,280.4 ps on the scan enable at the same point; the scan
+enable is no longer on the list. What remains before the stage's repairs
+is a scan hop through a lockup latch (a flow-only figure, see above), the
+hub reset and the output slice's ``skid_valid`` into clock gate enables,
+which are clocked about 200 ps ahead of the registers, and one channel
+reset at -45.6 ps.
+
+Partition: detailed route
+-------------------------
+
+51 passes in 2 h 37 min at 8 threads, 44.1 GB peak, beside the top's
+global route (r27: 64 passes in 56 min at 10 threads): 45,845, 5,154,
+3,312, 119, 27, 8, 5, 5, then 2 for 40 passes and 1 for the last three, the
+same M4 short at ``u_post5/u_mem`` as r27. Before the ECO: setup
++60.2 ps, hold +2.7 ps at SS and +3.1 ps at FF, as in r27.
+
+Partition: ECO timed from the estimate
+--------------------------------------
+
+With the limit at 288 ps, 73 pins are listed over it (r27: 17 over
+320 ps). The ECO resized 15 drivers: 12 ``write_word`` flops and one
+BIST flop from ``SDFHx1`` to ``SDFHx4``, and the read and write rotators'
+``place6029`` and ``place6273`` from ``BUFx6f`` to ``BUFx24``. The 49 nets
+whose pins changed were left out of the extraction
+(``spef_drop_nets: 49 nets left out``) and timed from the placement
+estimate. On that estimate hold read -17.0 ps at SS and -32.1 ps at FF
+(r27's ECO saw +26.8 ps on the same flops with the old wires), at 36
+endpoints, the worst into ``u_post4/u_mem/wdata_in[43]``, which is where
+r27's routed layout missed. The repair ended at +5.2 ps with 6 hold
+buffers. The ECO then took the wires off every net (105,653) for the full
+route, which was still running at this landing; its result, and
+``signoff`` on it, are not yet known.

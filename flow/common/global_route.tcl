@@ -44,18 +44,27 @@ pin_access
 # A block may accept a few gcells of overflow (gr_max_overflow, summed over
 # the congestion report's regions) for the detailed router to resolve; the
 # stage stops above it, and the detailed route and DRC judge the rest.
+# The router writes the congestion report only when it ends with overflow
+# (r29's top ended with none after 1 h 34 min and the stage then stopped
+# on the missing file), so no report after this run means no overflow.
 if {[info exists gr_max_overflow]} {
+  file delete -force $build_dir/reports/congestion.rpt
   global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/congestion.rpt -verbose -allow_congestion
   set overflow 0
   set regions 0
-  set channel [open $build_dir/reports/congestion.rpt]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {overflow:([0-9]+)} $line -> units]} {
-      incr overflow $units
-      incr regions
+  if {[file exists $build_dir/reports/congestion.rpt]} {
+    set channel [open $build_dir/reports/congestion.rpt]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {overflow:([0-9]+)} $line -> units]} {
+        incr overflow $units
+        incr regions
+      }
+    }
+    close $channel
+    if {$regions == 0} {
+      error "global route: a congestion report with no region in it"
     }
   }
-  close $channel
   puts "global route overflow: $overflow in $regions regions (at most $gr_max_overflow)"
   if {$overflow > $gr_max_overflow} {
     error "global route: overflow $overflow over gr_max_overflow $gr_max_overflow"

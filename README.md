@@ -24,24 +24,28 @@ reads are selected in the channel register blocks, chained along the spine
 and registered there. The partition's RTL changed last at commit
 `f8755f2`, where the root clock gate gets its own force register.
 
-The machine was replaced before this landing, and every build result went
-with it. The partition was rebuilt from synthesis in an empty build folder
-with the flow of commit `d189e12` (r27): the root clock gate has its own
-force register, and the ECO routes every net again once it has changed
-anything. The ECO's route came out clean, and `signoff` on that layout
-passes DRC, LVS, equivalence, IR, power, routing and every gate-level run
-(BIST included); it fails on slew at 23 pins and leaves hold at 7 FF
-endpoints and the port registers' spread open (r27, r28). The top was
-built with the same flow through its global route, which ends with 3
-gcells over by one track each, against 3,282 in r25's two-iteration trial
-(r28). Each figure names the run record in `runs/` that made it and the
-commit it ran on.
+The machine was replaced before the last two landings, and every build
+result went with it each time. At the landing before this one the
+partition was rebuilt from synthesis with the flow of commit `d189e12`
+(r27), and `signoff` on that layout passes DRC, LVS, equivalence, IR,
+power, routing and every gate-level run (BIST included); it fails on
+slew at 23 pins and leaves hold at 7 FF endpoints and the port registers'
+spread open (r27, r28). For this landing both levels were built again
+from synthesis (r29). The partition reproduced r27's figures up to its
+detailed route; its ECO now times the nets that it changes from the
+estimate and resizes drivers a tenth under the slew limit, and its full
+route was still running at this landing, so r27's `signoff` figures
+stand. The top now builds buffer trees on its two nets over 1,000 loads
+and places the channel reset registers at their partition pins: its
+global route ends without overflow for the first time, and the scan
+enable's -4,280.4 ps on the route's estimate is gone (r29). Each figure
+names the run record in `runs/` that made it and the commit it ran on.
 
 | Target | Specification | `rrg_channel` | `dessie_rrg` | Source |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.25 ns | setup WNS +37.2 ps, `signoff` on the routed layout (`d189e12`) | setup WNS -109.8 ps after the clock tree repair, on `channel_reset_n[4]` into `u_ch4/rst_n` (`d189e12`); -4,280.4 ps on `scan_en` on the global route's estimate before its repair, which had not finished | r27, r28 |
-| Hold at SS and FF | met | `signoff`: met at SS and TT; 7 of 81,211 endpoints at FF (-9.7 ps), from the flops that the ECO resized (`d189e12`) | +70.1 ps SS, +32.3 ps FF after the clock tree repair in the flow's report, which prints the first path it finds rather than the worst (r28); 7,980 hold buffers (`d189e12`) | r27, r28 |
-| Register latency at SS | within about 100 ps | port registers up to 103.3 ps from the mean (481.4 ps) at SS, 34 of 273 over the 62.5 ps bound (`signoff`, `d189e12`) | spine branches at 1,168.0 and 1,170.5 ps mean, partition clock pins 610.1 to 620.1 ps, placement estimate (`d189e12`) | r27, r28 |
+| Core clock at SS, 5% OCV | 1.25 ns | setup WNS +37.2 ps, `signoff` on the routed layout (`d189e12`) | setup WNS -111.9 ps after the clock tree repair, on a scan hop through a lockup latch that the flow times at the core clock (`196d1d5`); -208.5 ps on a two-iteration global route trial's estimate before repair, against -4,280.4 ps on `scan_en` in r28 | r27, r29 |
+| Hold at SS and FF | met | `signoff`: met at SS and TT; 7 of 81,211 endpoints at FF (-9.7 ps), from the flops that the ECO resized (`d189e12`) | +70.0 ps SS, +32.3 ps FF after the clock tree repair in the flow's report, which prints the first path it finds rather than the worst; 9,509 hold buffers (`196d1d5`) | r27, r29 |
+| Register latency at SS | within about 100 ps | port registers up to 103.3 ps from the mean (481.4 ps) at SS, 34 of 273 over the 62.5 ps bound (`signoff`, `d189e12`) | spine branches at 1,154.8 and 1,167.3 ps mean, partition clock pins 610.3 to 620.7 ps, placement estimate (`196d1d5`) | r27, r29 |
 | Constraints, every mode and corner | budgets, 38/8 ps, derates | `signoff --early` PASS (sdc, constrained, exceptions, `d5a63b7`) | `signoff --early` PASS on the netlist | r20, CI |
 | Benches, every run | pass | 13 of 13 items pass (`signoff`, `d189e12`) | 16 of 16 items pass (`d189e12`) | r27, `make function-top` |
 | Coverage | 90% of lines and branches | 100% and 100% (927 lines, 398 branches), 2 points excluded (`d189e12`) | 100% and 100% (1,425 lines, 610 branches), 7 exclusions (`d189e12`) | r27, `make function-top` |
@@ -52,7 +56,7 @@ commit it ran on.
 | Synthesized cells | 1.5 x planned (94,000 partition) | 93,819 cells, buffers and ties aside, `signoff` size PASS (`d189e12`) | 44,027 cells, buffers included | r27, r01 |
 | SLVT share | 28% or less | 17.4% of the routed layout's cells (`d189e12`) | 20.9% after placement | r27, r04 |
 | Die outline | frozen at the RTL freeze | 269.136 x 179.280 um (48,251 um2), 53.0% at synthesis | 1,117.152 x 384.480 um (429,523 um2) | floorplan |
-| Global route | no overflow | none, 30.57% of the derated tracks, with M6 left to the top in a 60 um strip (`d189e12`) | 3 gcells over by one track after 30 iterations, in the register block band beside channel 6 (`d189e12`), against 3,282 in r25's trial | r27, r28 |
+| Global route | no overflow | none, 30.57% of the derated tracks, with M6 left to the top in a 60 um strip (`d189e12`) | no overflow after 30 iterations (10.76% of the tracks); the stage then stopped on the congestion report that the router does not write without overflow, fixed since and not run again (`196d1d5`) | r27, r29 |
 | Scan shift | every chain | 4 chains through 19 lockup latches, with the top | 34 of 34 chains, 665 lockup latches, placed database | `make scan-shift-top` |
 | Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.5 mW, every pin annotated): 2.18 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins; not yet in place (`d189e12`) | grid-only trial 0.71% VDD, 0.60% VSS at 1.0 x | r27, r02 |
 | Idle cell power | 15% of full load | 3.14% of the block's virus power (top and eight partitions, clock tree in), on the first pass's clock-tree databases (RTL `26d80b8`) | same figure | `make idle-power` |
@@ -137,18 +141,31 @@ Closed:
   eight partition clock pins arrive within 10 ps of each other at 615 ps,
   and the spine's branches one partition insertion delay later; the
   clock tree repair needs 7,980 hold buffers, against 10,204 before.
+- The top's nets over 1,000 loads, the scan enable (12,114) and the hub
+  reset (2,188), get buffer trees after global placement
+  (`flow/common/fanout_tree.tcl`), 341 and 85 buffers; `repair_design`
+  had made chains of about 60 and 30 buffers of them. The global route
+  then ends without overflow, and the scan enable left the route
+  estimate's worst list (r29).
+- The top's channel reset registers, with the inverter behind each, sit
+  beside their partitions' `rst_n` pins; the reset into `u_ch4/rst_n`
+  went from -109.8 ps after the clock tree repair (r28) off the list of
+  misses, and reads -45.6 ps (`u_ch7`) on a global route trial's
+  estimate before repair (r29).
 
 Open (each with its figure in `signoff/pending` where `signoff` checks it):
 
 - Partition, on r27's layout (flow `d189e12`): `signoff` fails on slew
   over 320 ps at 23 read rotator pins (worst 329.3 ps at SS) and leaves
-  hold at 7 of 81,211 FF endpoints (-9.7 ps) open. Both come from the
-  ECO: it timed the nets of the cells it resized with their old extracted
-  wires, since the nets keep their names, and then routed every net
-  again, which moved their wires and the rotator's (r28). Next: the ECO
-  times changed nets from the estimate and keeps a margin for the route
-  that follows. A second ECO pass with an incremental route stopped on
-  DRT-1231 again and is not committed (r28).
+  hold at 7 of 81,211 FF endpoints (-9.7 ps) open. Both came from the
+  ECO, which timed the nets of the cells it resized with their old
+  extracted wires and then routed every net again (r28). The ECO now
+  times the nets whose pins it changes from the estimate
+  (`scripts/spef_drop_nets.py`) and resizes drivers over 288 ps. On r29's
+  rebuild it resized 15 drivers, saw hold at -32.1 ps at FF on those nets
+  where the old wires had shown +26.8 ps, and mended it with 6 buffers;
+  its full route was still running at this landing, so whether slew and
+  hold now pass `signoff` is not known.
 - Partition clocks: port registers up to 103.3 ps from the mean at SS
   (`cfg_early_term`), 34 of 273 over the 62.5 ps bound; r20 had 95.9 ps.
   That register's leaf sits behind three of the repeaters that the clock
@@ -158,21 +175,22 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   a driver and no load (56 in r24: repair buffers, tie cells and a clock
   leaf buffer whose sinks moved to port-register leaves). The flow does
   not remove them yet; they were not counted again on r27.
-- The top's global route ends with 3 gcells over by one track each, in
-  the register block band beside channel 6; the stage accepts up to 3
-  (`gr_max_overflow`) and leaves them to the detailed route (r28). On the route's estimate before
-  its repair, `scan_en` into the scan enable pins and `scan_out` misses
-  setup by up to 4,280.4 ps, since the placement-time repair buffered the
-  net as a chain of about 60 buffers rather than a tree (r28); the
-  stage's `repair_design` took about an hour, and the stage's later
-  repairs had not finished at this landing, so the top has no repaired
-  global route, detailed route, GDS or views yet.
-- At the top, `channel_reset_n[4]` into the partition's `rst_n` misses
-  setup by 109.8 ps after the clock tree repair: the reset registers sit
-  on the spine's branch, about 555 ps later than the partition clock pins
-  (r28). Next: put them on the partition branch. `m_axis_tready` into the
-  output slice's gate misses by 71.2 ps, and a lockup latch into the
-  register file's scan input by 67.6 ps.
+- The top's global route stage (`196d1d5`) routed without overflow in
+  1 h 34 min and then stopped on a congestion report that the router
+  writes only with overflow; the stage now takes no report as no
+  overflow, and was not run again before this landing (r29). So the top
+  has no repaired global route, detailed route, GDS or views yet. On a
+  two-iteration trial's estimate before repair, the worst paths are a
+  scan hop through a lockup latch (-208.5 ps, timed at the core clock in
+  the flow only), the hub reset and the output slice's `skid_valid` into
+  clock gate enables (-129.2 and -79.8 ps), `m_axis_tready` into the
+  cloned output slice gate (-54.5 ps) and `channel_reset_n[7]` into its
+  partition (-45.6 ps).
+- The top's clock tree repair needs 9,509 hold buffers (7,980 in r28);
+  most drive scan flops' `D` pins, and why the count rose was not found
+  (r29). The tree builder cloned the output slice's main clock gate, and
+  in one run left the clone's clock input on no net; the stage now joins
+  a clone's missing inputs to its parent's nets.
 - The top's hold at the partition boundary reads optimistic by at least
   14 ps at FF and 26 ps at SS, since the partition's Liberty gives its
   clock-to-output arcs as late arcs only (r28).
