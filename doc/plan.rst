@@ -419,7 +419,10 @@ about the same latency whichever gate it sits behind:
   20 um square, to a buffer of its own at their centre. The buffer is fed
   from the level of its branch's tree that brings them to the mean: the
   output stage's registers follow their pins along the edge, and their
-  leaves span up to 113 um.
+  leaves span up to 113 um. A buffer may take a tap up to twice the
+  repeater distance (100 um) away and then stands halfway to it, since
+  near the die edge every tap within 50 um can lie behind the repeaters
+  of a long clock wire (run record r29).
 * Clock nets are routed on M4 to M6, whose resistance is close to the M5
   wires that the tree is built and timed with. On M2 and M3 (1.9 to 2.4
   times M5's resistance) a routed trunk came out at twice its estimated

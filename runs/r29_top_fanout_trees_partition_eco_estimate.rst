@@ -156,3 +156,34 @@ r27's routed layout missed. The repair ended at +5.2 ps with 6 hold
 buffers. The ECO then took the wires off every net (105,653) for the full
 route, which was still running at this landing; its result, and
 ``signoff`` on it, are not yet known.
+
+Partition: port register leaves with a longer reach
+---------------------------------------------------
+
+This build's clock tree repair report (``cts_port_leaves.txt``) shows the
+port register leaves making the spread worse: 90.5 ps off the mean before
+they were added and 104.7 ps after, with buffers up to 106.3 ps late
+(``port_clkbuf_7``, ``cfg_early_term``'s) and 81.8 ps
+(``port_clkbuf_8``), fed from repeater nets (``net91xx``) and
+``clknet_leaf_19_clk_free``. Near the die edge every tap within the
+50 um reach lies behind the repeaters of a long clock wire.
+
+A port leaf may now take a tap up to twice ``cts_max_wire_length`` away,
+and its buffer then stands halfway between the tap and its registers, so
+that neither wire is longer than 50 um (``flow/common/clock_leaves.tcl``).
+Both settings were run on this build's clock tree database in scratch
+sessions, through the clock leaf and port leaf steps of the clock tree
+repair only, on the placement estimate at SS:
+
+=============== ============ ============ ========================
+Reach           Before       After        Groups over 20 ps after
+=============== ============ ============ ========================
+50 um (as built) 90.5 ps     104.7 ps     17
+100 um           90.5 ps     47.9 ps      13
+=============== ============ ============ ========================
+
+The 50 um row reproduces the build's own report. The 100 um reach is now
+the default. ``signoff``'s bound is 62.5 ps on the routed layout; r27 read
+103.3 ps routed where its estimate read about the same as the 50 um row,
+but the new leaves have not been routed or signed off yet, and the
+partition's next build reruns from the clock tree repair.

@@ -329,7 +329,15 @@ proc port_register_leaves {block registers window group buffer_name buffer_delay
     }
     set centre_x [expr {$sum_x / [llength $iterms]}]
     set centre_y [expr {$sum_y / [llength $iterms]}]
-    set best [best_clock_tap [dict get $taps $branch_name] $centre_x $centre_y $target $window $dbu]
+    # The taps near a port register at the die edge can all lie behind the
+    # repeaters that the clock tree stage puts on long clock wires, which
+    # left r29's port leaves up to 106 ps late with taps within
+    # cts_max_wire_length; with twice that reach (and the buffer halfway
+    # when the tap is further than cts_max_wire_length) the worst port
+    # register came to 47.9 ps off the mean on the same tree (r29). A block
+    # may set port_leaf_reach, in cts_max_wire_length.
+    set reach [expr {[info exists ::port_leaf_reach] ? $::port_leaf_reach : 2}]
+    set best [best_clock_tap [dict get $taps $branch_name] $centre_x $centre_y $target $window $dbu 0.3 $reach]
     if {$best eq ""} {
       puts $log "no tap for [llength $iterms] registers on $branch_name"
       continue
@@ -344,7 +352,15 @@ proc port_register_leaves {block registers window group buffer_name buffer_delay
       $iterm disconnect
       $iterm connect $net
     }
-    $buffer setLocation $centre_x $centre_y
+    set buffer_x $centre_x
+    set buffer_y $centre_y
+    lassign [$driver getLocation] tap_x tap_y
+    if {[info exists ::cts_max_wire_length] &&
+        double(abs($tap_x - $centre_x) + abs($tap_y - $centre_y)) / $dbu > $::cts_max_wire_length} {
+      set buffer_x [expr {($tap_x + $centre_x) / 2}]
+      set buffer_y [expr {($tap_y + $centre_y) / 2}]
+    }
+    $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
     lappend moved [list $buffer $iterms $branch_name]
     puts $log [format "port_clkbuf_%d: %d registers of %s fed from %s (%.1f ps at SS, target %.1f)" \
@@ -427,15 +443,17 @@ proc net_driver_inst {net} {
 # {net driver latency} of the tap whose latency plus the buffer's comes
 # nearest the target, a um of new wire counting as `wire` ps and as a um
 # of cost.
-proc best_clock_tap {candidates x0 y0 target window dbu {wire 0.3}} {
+proc best_clock_tap {candidates x0 y0 target window dbu {wire 0.3} {reach 1}} {
   # A far tap matched on the placement estimate comes out slow once routed
-  # (r24: 145 um at 158.7 ps of slew), so taps within cts_max_wire_length
-  # are taken when there are any.
+  # (r24: 145 um at 158.7 ps of slew), so taps within reach times
+  # cts_max_wire_length are taken when there are any. A new leaf buffer
+  # whose tap lies beyond cts_max_wire_length stands halfway between them
+  # (port_register_leaves), so that neither wire is longer.
   if {[info exists ::cts_max_wire_length]} {
     set near {}
     foreach candidate $candidates {
       lassign [[lindex $candidate 1] getLocation] x y
-      if {double(abs($x - $x0) + abs($y - $y0)) / $dbu <= $::cts_max_wire_length} {
+      if {double(abs($x - $x0) + abs($y - $y0)) / $dbu <= $reach * $::cts_max_wire_length} {
         lappend near $candidate
       }
     }

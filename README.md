@@ -170,7 +170,12 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   (`cfg_early_term`), 34 of 273 over the 62.5 ps bound; r20 had 95.9 ps.
   That register's leaf sits behind three of the repeaters that the clock
   tree stage puts on clock wires over 50 um after it has balanced the
-  branches, 83 ps in all (r28). Next: balance after the repeaters.
+  branches, 83 ps in all (r28). On r29's tree the port leaves made the
+  spread worse (90.5 to 104.7 ps on the placement estimate), since every
+  tap within 50 um of a register at the edge lies behind those repeaters.
+  A port leaf may now take a tap up to 100 um away, with its buffer
+  halfway, which gives 47.9 ps on the same tree in a scratch trial; not
+  yet routed or signed off.
 - Dangling cells: after the partition's clock tree repair some nets have
   a driver and no load (56 in r24: repair buffers, tie cells and a clock
   leaf buffer whose sinks moved to port-register leaves). The flow does
