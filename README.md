@@ -237,8 +237,9 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   of `ea1e89f` with an empty HOME, with the top's global route running
   beside it, passed 10 of 10 steps in 17 minutes (1,011 s). A rehearsal
   on a clean clone of `e86537e`, beside the partition's ECO route at 8
-  threads, passed 10 of 10 steps in 27 minutes (1,646 s), the top's
-  function checks being the longest step (1,232 s).
+  threads, passed 10 of 10 steps in 27 minutes (1,646 s), the partition's
+  flow lane being the longest (1,645 s) and the top's function checks
+  next (1,232 s).
 
 ## Building and testing
 
