@@ -239,7 +239,8 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   on a clean clone of `e86537e`, beside the partition's ECO route at 8
   threads, passed 10 of 10 steps in 27 minutes (1,646 s), the partition's
   flow lane being the longest (1,645 s) and the top's function checks
-  next (1,232 s).
+  next (1,232 s). A rehearsal of `18bbcb7` in the same way passed 10 of
+  10 steps in 33 minutes (1,975 s).
 
 ## Building and testing
 
