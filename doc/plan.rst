@@ -557,8 +557,9 @@ within 20 um of its pin.
 ================== ================== ===== =============== ================================ ===========
 Group              Macro              Count Size (um)       Place                            Orientation
 ================== ================== ===== =============== ================================ ===========
-Bit planes         fakeram7_128x64    3     16.72 x 21.60   Row along the north edge, west   MY
-                                                            of the ingest logic
+Bit planes         fakeram7_128x64    3     16.72 x 21.60   Row in the middle of the north   R0
+                                                            edge, pins facing west into a
+                                                            gap
 Posteriors         fakeregfile_128x64 6     8.36 x 33.60    Two columns of three, flush with MY
                                                             the west edge
 Check state        fakeram_256x64     3     16.72 x 42.00   One column, flush with the east  R0
@@ -566,14 +567,16 @@ Check state        fakeram_256x64     3     16.72 x 42.00   One column, flush wi
 ================== ================== ===== =============== ================================ ===========
 
 All three macros have their signal pins on the west side in R0. MY turns
-them to face east, toward the logic, and the check-state macros face west as
-they stand. A gap for pin access is left on the pin side of every macro that
+the posteriors to face east, toward the logic, and the bit planes and the
+check-state macros face west as they stand. A gap for pin access is left on the pin side of every macro that
 faces another macro's back, which applies to the western posterior column and
 to the first two bit planes. Macros sit flush with the core edge because rows
 shorter than 14 um get no tap.
 
 The lanes, rotators and delay lines fill the centre between the macro
-columns, in lane order from north to south to match the rotator's bit order.
+columns. The placer does not keep them in lane order: on the routed
+partition each lane's cells spread over most of the centre (run record
+r31).
 The ingest and the syndrome counter sit in the north, by the channel pins.
 The layer sequencer, output and BIST logic sit along the south edge, with the
 root clock gate near the ``clk`` pin.
@@ -654,10 +657,10 @@ Supply grid
 Layer     Use                                                          Level
 ========= ============================================================ ===========
 M1, M2    Rails along the cell rows                                    Partition
-M5        Vertical straps, 0.12 um at 5.4 um, reaching the macros'     Partition
-          M4 supply pins
-M6        Horizontal straps, 0.288 um at 5.4 um, the partition's       Partition
-          supply pins
+M5        Vertical straps, 0.12 um, a VDD and VSS pair every 2.16 um,  Partition
+          reaching the macros' M4 supply pins
+M6        Horizontal straps, 0.288 um, a VDD and VSS pair every        Partition
+          4.32 um, the partition's supply pins
 M7        Vertical straps over the partitions, 0.544 um, a VDD and     Top
           VSS pair every 10.8 um
 M8        Horizontal straps, 1.6 um, dense mesh                        Top

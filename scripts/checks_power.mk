@@ -160,3 +160,18 @@ ir-in-place: $(POWER_CH_VIRUS_SAIF) $(POWER_TOP_VIRUS_SAIF)
 	$(call ir_run,dessie_rrg,$(POWER_TOP_DB),$(wildcard $(POWER_CH_LIB)),$(POWER_TOP_VIRUS_SAIF),$(POWER_TOP_VIRUS_SCOPE),$(IR_CHECKS)/rrg_channel/figures.txt,$(POWER_TOP_BUMPS))
 	$(PYTHON) $(POWER_ROOT)/scripts/ir_in_place.py --partition $(IR_CHECKS)/rrg_channel \
 	  --top $(IR_CHECKS)/dessie_rrg --maps $(POWER_BUILD)/checks --out $(IR_CHECKS)/ir_in_place.txt
+
+# LANE ARRAY IR
+# Drop and routing tracks over the decoder's lane array, from the sign-off
+# tool's node voltages of the partition and its routed database.
+LANE_IR_CHECKS ?= $(POWER_BUILD)/checks/lane_array_ir
+LANE_IR_VOLTAGES ?= $(POWER_BUILD)/signoff/rrg_channel/ir
+
+.PHONY: lane-array-ir
+
+lane-array-ir:
+	$(call require,$(POWER_CH_DB) $(LANE_IR_VOLTAGES)/VDD.voltage.csv $(LANE_IR_VOLTAGES)/VSS.voltage.csv)
+	rm -rf $(LANE_IR_CHECKS)
+	mkdir -p $(LANE_IR_CHECKS)
+	$(PYTHON) $(POWER_ROOT)/scripts/lane_array_ir.py --openroad $(OPENROAD) --threads $(POWER_JOBS) \
+	  $(POWER_CH_DB) $(LANE_IR_VOLTAGES)/VDD.voltage.csv $(LANE_IR_VOLTAGES)/VSS.voltage.csv $(LANE_IR_CHECKS)

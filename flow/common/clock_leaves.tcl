@@ -9,6 +9,13 @@
 # the driver; in that mode only leaves are split, nets whose every sink is
 # a register clock pin, so that the trunk keeps its levels. Returns the number of buffers added; each split net is written
 # to the channel `log`.
+#
+# A new buffer is normally driven by the leaf net, one level below the
+# leaf driver. On nets matching `parallel` it is driven by the net into
+# the leaf driver instead, beside that driver, so that the sinks keep
+# their depth in the tree (a port register leaf is balanced to the mean
+# arrival, and r31's ECO, which put one level under port_clknet_4, made 11
+# of its registers 77.7 ps late at SS).
 
 proc clock_leaf_slew {net} {
   set worst 0.0
@@ -32,7 +39,7 @@ proc clock_leaf_is_leaf {net} {
   return 1
 }
 
-proc split_clock_leaves {block slew_limit reach group buffer_name prefix log {max_sinks 0}} {
+proc split_clock_leaves {block slew_limit reach group buffer_name prefix log {max_sinks 0} {parallel ""}} {
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer_name]
   if {$master eq "NULL"} {
@@ -89,6 +96,14 @@ proc split_clock_leaves {block slew_limit reach group buffer_name prefix log {ma
       set groups $capped
     }
     set leaf_net [sta::sta_to_db_net $net]
+    set feed_net $leaf_net
+    if {$parallel ne "" && [string match $parallel [get_full_name $net]]} {
+      set feed_pin [[[sta::sta_to_db_pin $driver] getInst] findITerm A]
+      if {$feed_pin eq "NULL" || [$feed_pin getNet] eq "NULL"} {
+        error "clock leaves: the driver of [get_full_name $net] has no input net on A"
+      }
+      set feed_net [$feed_pin getNet]
+    }
     set added 0
     dict for {key iterms} $groups {
       # A lone far register stays on the net. A lone far clock buffer drives
@@ -116,7 +131,7 @@ proc split_clock_leaves {block slew_limit reach group buffer_name prefix log {ma
       set buffer [odb::dbInst_create $block $master ${prefix}clkbuf_$split_count]
       set branch [odb::dbNet_create $block ${prefix}clknet_$split_count]
       $branch setSigType CLOCK
-      [$buffer findITerm A] connect $leaf_net
+      [$buffer findITerm A] connect $feed_net
       [$buffer findITerm Y] connect $branch
       foreach iterm $iterms {
         $iterm disconnect

@@ -116,7 +116,8 @@ if {[info exists eco_reset_gate]} {
 source $project_root/flow/common/clock_leaves.tcl
 set dbu [$block getDbUnitsPerMicron]
 set max_sinks [expr {[info exists eco_clock_max_sinks] ? $eco_clock_max_sinks : 0}]
-set split_count [split_clock_leaves $block $eco_clock_slew $eco_clock_reach $eco_clock_group $eco_clock_buffer eco_ $eco_log $max_sinks]
+set parallel [expr {[info exists eco_clock_parallel] ? $eco_clock_parallel : ""}]
+set split_count [split_clock_leaves $block $eco_clock_slew $eco_clock_reach $eco_clock_group $eco_clock_buffer eco_ $eco_log $max_sinks $parallel]
 puts $eco_log "clock buffers added: $split_count"
 
 # SLEW

@@ -47,20 +47,26 @@ set route_options {}
 if {[info exists gr_critical_nets]} {
   set route_options [list -resistance_aware -critical_nets_percentage $gr_critical_nets]
 }
-pin_access
+# global_route sets every option anew on each call, -end_incremental
+# included: without them an incremental route runs 50 congestion
+# iterations, with the stock layer assignment, and treats any overflow as
+# an error to route away. The top's first incremental route after
+# repair_design did not end in two hours (r30; stopped inside the maze
+# router); which of these settings held it is not measured. The
+# incremental routes get the full route's options.
+set incremental_options $route_options
 # A block may accept a few gcells of overflow (gr_max_overflow, summed over
 # the congestion report's regions) for the detailed router to resolve; the
 # stage stops above it, and the detailed route and DRC judge the rest.
 # The router writes the congestion report only when it ends with overflow
 # (r29's top ended with none after 1 h 34 min and the stage then stopped
-# on the missing file), so no report after this run means no overflow.
-if {[info exists gr_max_overflow]} {
-  file delete -force $build_dir/reports/congestion.rpt
-  global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/congestion.rpt -verbose -allow_congestion {*}$route_options
+# on the missing file), so no report after a run means no overflow.
+proc check_overflow {report limit what} {
+  global build_dir
   set overflow 0
   set regions 0
-  if {[file exists $build_dir/reports/congestion.rpt]} {
-    set channel [open $build_dir/reports/congestion.rpt]
+  if {[file exists $report]} {
+    set channel [open $report]
     while {[gets $channel line] >= 0} {
       if {[regexp {overflow:([0-9]+)} $line -> units]} {
         incr overflow $units
@@ -69,15 +75,26 @@ if {[info exists gr_max_overflow]} {
     }
     close $channel
     if {$regions == 0} {
-      error "global route: a congestion report with no region in it"
+      error "$what: a congestion report with no region in it"
     }
   }
-  puts "global route overflow: $overflow in $regions regions (at most $gr_max_overflow)"
-  if {$overflow > $gr_max_overflow} {
-    error "global route: overflow $overflow over gr_max_overflow $gr_max_overflow"
+  puts "$what overflow: $overflow in $regions regions (at most $limit)"
+  if {$overflow > $limit} {
+    save_db $build_dir/11_global_route_overflow.odb
+    error "$what: overflow $overflow over gr_max_overflow $limit"
   }
+}
+pin_access
+if {[info exists gr_max_overflow]} {
+  lappend incremental_options -allow_congestion
+  file delete -force $build_dir/reports/congestion.rpt
+  global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/congestion.rpt -verbose -allow_congestion {*}$route_options
+  check_overflow $build_dir/reports/congestion.rpt $gr_max_overflow "global route"
 } else {
   global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/congestion.rpt -verbose {*}$route_options
+}
+if {[llength $incremental_options] > 0} {
+  lappend incremental_options -congestion_iterations 30
 }
 estimate_parasitics -global_routing
 report_placed_timing $build_dir/reports/global_route.before_repair
@@ -95,8 +112,12 @@ if {[info exists gr_electrical_margin]} {
 puts "repair_design done at [clock format [clock seconds] -format %T]"
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
+file delete -force $build_dir/reports/congestion_repair_design.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt {*}$incremental_options
 puts "incremental route done at [clock format [clock seconds] -format %T]"
+if {[info exists gr_max_overflow]} {
+  check_overflow $build_dir/reports/congestion_repair_design.rpt $gr_max_overflow "incremental route after repair_design"
+}
 
 # Hold is repaired after the tree. A block that sets gr_hold_margin (ps)
 # repairs it again here, on the routed estimate, so that the few endpoints
@@ -109,7 +130,11 @@ if {[info exists gr_hold_margin]} {
 }
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
+file delete -force $build_dir/reports/congestion_repair_timing.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt {*}$incremental_options
+if {[info exists gr_max_overflow]} {
+  check_overflow $build_dir/reports/congestion_repair_timing.rpt $gr_max_overflow "incremental route after repair_timing"
+}
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 30

@@ -8,6 +8,9 @@ set eco_clock_reach 25
 set eco_clock_group 20
 set eco_clock_buffer BUFx4_ASAP7_75t_L
 set eco_clock_max_sinks 20
+# Port register leaves are split beside their driver, so that the port
+# registers stay at the mean arrival.
+set eco_clock_parallel port_clknet_*
 
 # Drivers over 288 ps of slew at SS are resized, a tenth under the 320 ps
 # limit, since the full route moved r27's read rotator pins by up to 3%
