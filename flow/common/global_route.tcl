@@ -100,41 +100,59 @@ estimate_parasitics -global_routing
 report_placed_timing $build_dir/reports/global_route.before_repair
 
 # REPAIR
-# Repairs on the routed estimate, each followed by legalization and an
-# incremental route of the nets that moved. A block may ask for a slew and
-# capacitance margin (gr_electrical_margin, percent) where its routed wires
-# come out longer than the estimate.
+# Repairs on the routed estimate, each followed by legalization and a route
+# of the nets that moved. A block may ask for a slew and capacitance margin
+# (gr_electrical_margin, percent) where its routed wires come out longer
+# than the estimate.
+#
+# At the top the incremental route after legalization took 36 minutes,
+# against 26 for the full route. Setup went from -26.1 ps before
+# repair_design to -321.4 ps after that route, on the register blocks'
+# write data, and repair_timing then swung between -180 and -1,100 ps
+# without converging (r31); the cause was not found. A block may route
+# every net again after each repair instead (gr_full_reroute), with pin
+# access found again for the moved cells.
+proc route_after_repair {what report} {
+  global incremental_options route_options gr_full_reroute gr_max_overflow
+  file delete -force $report
+  if {[info exists gr_full_reroute] && $gr_full_reroute} {
+    detailed_placement
+    pin_access
+    set options $route_options
+    if {[info exists gr_max_overflow]} {
+      lappend options -allow_congestion
+    }
+    global_route -congestion_iterations 30 -congestion_report_file $report -verbose {*}$options
+  } else {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report {*}$incremental_options
+  }
+  puts "$what done at [clock format [clock seconds] -format %T]"
+  if {[info exists gr_max_overflow]} {
+    check_overflow $report $gr_max_overflow $what
+  }
+}
+
 if {[info exists gr_electrical_margin]} {
   repair_design -slew_margin $gr_electrical_margin -cap_margin $gr_electrical_margin
 } else {
   repair_design
 }
 puts "repair_design done at [clock format [clock seconds] -format %T]"
-global_route -start_incremental
-detailed_placement
-file delete -force $build_dir/reports/congestion_repair_design.rpt
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt {*}$incremental_options
-puts "incremental route done at [clock format [clock seconds] -format %T]"
-if {[info exists gr_max_overflow]} {
-  check_overflow $build_dir/reports/congestion_repair_design.rpt $gr_max_overflow "incremental route after repair_design"
-}
+route_after_repair "route after repair_design" $build_dir/reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+report_placed_timing $build_dir/reports/global_route.after_repair_design
 
 # Hold is repaired after the tree. A block that sets gr_hold_margin (ps)
 # repairs it again here, on the routed estimate, so that the few endpoints
 # that the routed wires push under zero are mended before the detailed
 # route rather than by an ECO after it.
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -verbose
 if {[info exists gr_hold_margin]} {
   repair_timing -hold -hold_margin $gr_hold_margin -verbose
 }
-global_route -start_incremental
-detailed_placement
-file delete -force $build_dir/reports/congestion_repair_timing.rpt
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt {*}$incremental_options
-if {[info exists gr_max_overflow]} {
-  check_overflow $build_dir/reports/congestion_repair_timing.rpt $gr_max_overflow "incremental route after repair_timing"
-}
+route_after_repair "route after repair_timing" $build_dir/reports/congestion_repair_timing.rpt
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 30

@@ -51,6 +51,10 @@ set gr_max_overflow 3
 # read -441.0 ps before repair. With resistance-aware layer assignment of
 # the worst 10% of nets, the same placement read -26.1 ps.
 set gr_critical_nets 10
+# The incremental route after repair_design took longer than a full route
+# and left setup at -321.4 ps (r31), so each repair is followed by a full
+# route.
+set gr_full_reroute 1
 set droute_end_iteration 64
 
 # VIEWS
