@@ -134,25 +134,31 @@ proc route_after_repair {what report} {
   }
 }
 
-if {[info exists gr_electrical_margin]} {
-  repair_design -slew_margin $gr_electrical_margin -cap_margin $gr_electrical_margin
-} else {
-  repair_design
-}
-puts "repair_design done at [clock format [clock seconds] -format %T]"
-route_after_repair "route after repair_design" $build_dir/reports/congestion_repair_design.rpt
-estimate_parasitics -global_routing
-report_placed_timing $build_dir/reports/global_route.after_repair_design
+# A block may leave the routed estimate unrepaired (gr_repair 0). Every
+# route of the top after repair_design read about -370 ps of setup and
+# -340 ps of hold, against -26.1 and -32.6 ps before it (r31), and its
+# slew misses then go to the ECO's resizing.
+if {![info exists gr_repair] || $gr_repair} {
+  if {[info exists gr_electrical_margin]} {
+    repair_design -slew_margin $gr_electrical_margin -cap_margin $gr_electrical_margin
+  } else {
+    repair_design
+  }
+  puts "repair_design done at [clock format [clock seconds] -format %T]"
+  route_after_repair "route after repair_design" $build_dir/reports/congestion_repair_design.rpt
+  estimate_parasitics -global_routing
+  report_placed_timing $build_dir/reports/global_route.after_repair_design
 
-# Hold is repaired after the tree. A block that sets gr_hold_margin (ps)
-# repairs it again here, on the routed estimate, so that the few endpoints
-# that the routed wires push under zero are mended before the detailed
-# route rather than by an ECO after it.
-repair_timing -setup -setup_margin $setup_margin -verbose
-if {[info exists gr_hold_margin]} {
-  repair_timing -hold -hold_margin $gr_hold_margin -verbose
+  # Hold is repaired after the tree. A block that sets gr_hold_margin (ps)
+  # repairs it again here, on the routed estimate, so that the few
+  # endpoints that the routed wires push under zero are mended before the
+  # detailed route rather than by an ECO after it.
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  if {[info exists gr_hold_margin]} {
+    repair_timing -hold -hold_margin $gr_hold_margin -verbose
+  }
+  route_after_repair "route after repair_timing" $build_dir/reports/congestion_repair_timing.rpt
 }
-route_after_repair "route after repair_timing" $build_dir/reports/congestion_repair_timing.rpt
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 30

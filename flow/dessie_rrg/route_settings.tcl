@@ -52,9 +52,11 @@ set gr_max_overflow 3
 # the worst 10% of nets, the same placement read -26.1 ps.
 set gr_critical_nets 10
 # The incremental route after repair_design took longer than a full route
-# and left setup at -321.4 ps (r31), so each repair is followed by a full
-# route.
+# and left setup at -321.4 ps, and a full route in its place -368.2 ps,
+# as did one in a fresh session (r31). The route is left unrepaired, and
+# the ECO after the detailed route resizes the slew misses.
 set gr_full_reroute 1
+set gr_repair 0
 set droute_end_iteration 64
 
 # VIEWS
