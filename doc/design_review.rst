@@ -383,7 +383,9 @@ for the top.
        (6,239 hold buffers, port registers 103.3 ps from the mean after
        routing, cause in r28); r30 (port leaves reach taps up to 100 um
        away: 6,005 hold buffers, port registers within 54.5 ps of the mean
-       in ``signoff``, one port leaf's clock slew open)
+       in ``signoff``, one port leaf's clock slew open); r31 (the ECO splits
+       port leaves beside their driver: port registers within 59.7 ps,
+       clock slew 49.1 ps in ``signoff``)
    * - C3
      - Scan hops carry most of the hold misses.
      - Chains were stitched by location across gated clock domains, so

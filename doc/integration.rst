@@ -152,9 +152,9 @@ Not yet delivered
 The partition is routed and its views are built by ``make views-ch``. Its
 LEF and Liberty are kept under ``views/rrg_channel/``, and sign-off holds
 them to each new build. The partition is not signed off yet: one router
-violation, hold at a few FF endpoints into one SRAM and the clock slew of
-one port register leaf are open (``signoff/pending``). The top is placed
-and its clock tree is built, but it is not routed, so:
+violation at an SRAM pin and hold at one FF endpoint into one SRAM, by
+0.2 ps, are open (``signoff/pending``). The top is placed, its clock tree
+is built and it routes globally, but it has no detailed route, so:
 
 * No GDS, LEF, Liberty, netlist, SPEF or SDC of the top is available.
 * The top's scan chain lengths and order are those of the placed

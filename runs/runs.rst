@@ -200,6 +200,30 @@ r30   rrg_channel  c34e844   ECO         867 hold buffers  +42.2     0         +
                                          port leaf split,
                                          route clean; not
                                          signed off
+r31   rrg_channel  c34e844   signoff     FAIL: 11 port     +37.7     0         +1.3  0         0    21,176
+                                         registers 77.7
+                                         ps late at SS,
+                                         behind the
+                                         ECO's leaf split
+r31   rrg_channel  f780bd5   signoff     FAIL: 1 M4        +37.7     0         -0.2  0         1    21,172
+                                         spacing, 1 FF
+                                         hold endpoint;
+                                         port skew 59.7
+                                         ps, clock slew
+                                         49.1 ps
+r31   dessie_rrg   f780bd5   global      incremental       -321.4    -76,908   --    0         --   --
+                             route       route after
+                                         repair_design;
+                                         repair_timing
+                                         swung, stopped
+r31   dessie_rrg   8da310d   global      full route after  -368.2    -89,349   -362  7         --   --
+                             route       repair_design;
+                                         stopped on
+                                         overflow
+r31   dessie_rrg   8da310d   global      fresh-session     -371.3    -165,955  -336  --        --   --
+                             route       route of that
+                                         database
+                                         (scratch)
 ===== ============ ========= =========== ================= ========= ========= ===== ========= ==== =========
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/rrg_channel.toml
@@ -221,4 +245,5 @@ Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,
 ``r26_partition_eco_access.rst``, ``r27_partition_root_force.rst``,
 ``r28_top_route_partition_eco.rst``,
 ``r29_top_fanout_trees_partition_eco_estimate.rst``,
-``r30_cloned_gate_trees_partition_port_leaves.rst``.
+``r30_cloned_gate_trees_partition_port_leaves.rst``,
+``r31_top_full_reroute_partition_parallel_port_leaves.rst``.

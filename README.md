@@ -24,43 +24,43 @@ reads are selected in the channel register blocks, chained along the spine
 and registered there. The partition's RTL changed last at commit
 `f8755f2`, where the root clock gate gets its own force register.
 
-The machine was replaced again before this landing, and both levels were
-built from synthesis (r30). `signoff` on the partition's new layout (flow
-of `b86f8e6`) passes DRC, LVS, equivalence, electrical, IR, power, every
-gate-level run (BIST included), the mutants and the run record. It fails
-on one router violation and leaves hold at 9 FF endpoints (-24.4 ps) and
-clock slew at one port register leaf (129.3 ps at 38 pins) open. The port
-registers' spread and slew, open at the last landing, now pass. An ECO
-aimed at the three misses routed clean and leaves no hold or slew miss in
-the flow's own report; `signoff` on it is still to run. At the top, the
-tree builder's cloned clock gates now get trees of their own, and the
-global route assigns its critical nets by resistance, which took the
-route estimate's worst setup path from -441.0 ps to -26.1 ps before
-repair in a trial; the top's repaired global route and detailed route are
-still to come. Each figure names the run record in `runs/` that made it
-and the commit it ran on.
+Both levels were built from synthesis on this machine (r30), and the
+partition's routed database was patched by ECOs since (r30, r31).
+`signoff` on the partition's latest layout (flow of `f780bd5`, r31)
+passes 27 checks: DRC, LVS, equivalence, electrical, clocks (port
+register spread 59.7 ps against 62.5, clock slew 49.1 ps against 60), IR,
+power, every gate-level run (BIST included), the mutants and the run
+record among them. Two misses stay open, each of the size that the ECO's
+full route moves from run to run: hold at one FF endpoint by 0.2 ps, and
+one M4 spacing at an SRAM pin. The top routes globally without
+overflow at -26.1 ps of setup on the estimate, but every route after the
+global route's repair read about -370 ps (r31), for a cause not yet
+found; the top now keeps its first route unrepaired and leaves slew to
+the ECO. Its detailed route, GDS, views and sign-off are still to come.
+Each figure names the run record in `runs/` that made it and the commit
+it ran on.
 
 | Target | Specification | `rrg_channel` | `dessie_rrg` | Source |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.25 ns | setup WNS +38.0 ps, `signoff` on the routed layout (`b86f8e6`) | setup WNS -89.0 ps after the clock tree repair, on a scan hop through a lockup latch that the flow times at the core clock (`bbcaa27`); on the global route's estimate before repair -26.1 ps with resistance-aware layer assignment (trial), -441.0 ps without | r30 |
-| Hold at SS and FF | met | `signoff`: met at SS; 8 of 81,211 endpoints at TT (-13.1 ps) and 9 at FF (-24.4 ps), into one SRAM from the flops that the ECO resized (`b86f8e6`) | 8,318 hold buffers after the clock tree repair (`bbcaa27`); -32.6 ps at SS and -16.5 ps at FF on the trial route's estimate before repair | r30 |
-| Register latency at SS | within about 100 ps | port registers within 54.5 ps of the mean (481.4 ps at SS), inside the 62.5 ps bound; clock slew 129.3 ps at TT at 38 registers of one port leaf (`signoff`, `b86f8e6`) | spine registers 1,062.8 to 1,308.0 ps, partition clock pins 610.3 to 620.7 ps, placement estimate (`bbcaa27`) | r30 |
+| Core clock at SS, 5% OCV | 1.25 ns | setup WNS +37.7 ps, `signoff` on the routed layout (`f780bd5`) | setup WNS -89.0 ps after the clock tree repair, on a scan hop through a lockup latch that the flow times at the core clock (`bbcaa27`); on the global route's estimate before repair -26.1 ps with resistance-aware layer assignment (trial), -441.0 ps without | r31, r30 |
+| Hold at SS and FF | met | `signoff`: met at SS and TT; 1 of 81,211 endpoints at FF by 0.2 ps, into `u_post4/u_mem` (`f780bd5`) | 8,318 hold buffers after the clock tree repair (`bbcaa27`); -32.6 ps at SS and -16.5 ps at FF on the trial route's estimate before repair | r31, r30 |
+| Register latency at SS | within about 100 ps | port registers within 59.7 ps of the mean (480.6 ps at SS), inside the 62.5 ps bound; clock slew 49.1 ps at TT (`signoff`, `f780bd5`) | spine registers 1,062.8 to 1,308.0 ps, partition clock pins 610.3 to 620.7 ps, placement estimate (`bbcaa27`) | r31, r30 |
 | Constraints, every mode and corner | budgets, 38/8 ps, derates | `signoff --early` PASS (sdc, constrained, exceptions, `d5a63b7`) | `signoff --early` PASS on the netlist | r20, CI |
-| Benches, every run | pass | 13 of 13 items pass (`signoff`, `b86f8e6`) | 16 of 16 items pass (`d189e12`) | r30, `make function-top` |
-| Coverage | 90% of lines and branches | 100% and 100% (927 lines, 398 branches), 2 points excluded (`signoff`, `b86f8e6`) | 100% and 100% (1,425 lines, 610 branches), 7 exclusions (`d189e12`) | r30, `make function-top` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`signoff`, `b86f8e6`) | 28 of 30, 14 of 20 (`d189e12`) | r30, `make function-top` |
+| Benches, every run | pass | 13 of 13 items pass (`signoff`, `f780bd5`) | 16 of 16 items pass (`d189e12`) | r31, `make function-top` |
+| Coverage | 90% of lines and branches | 100% and 100% (927 lines, 398 branches), 2 points excluded (`signoff`, `f780bd5`) | 100% and 100% (1,425 lines, 610 branches), 7 exclusions (`d189e12`) | r31, `make function-top` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`signoff`, `f780bd5`) | 28 of 30, 14 of 20 (`d189e12`) | r31, `make function-top` |
 | Four-state reset | control outputs known | 17 of 17 (`d189e12`) | 8 of 8 (`d189e12`) | `make four-state` |
 | Iteration at 64 lanes | 576 cycles or less | 544 (1,088 at 32 lanes) | 544 | `test=virus` |
 | Layer turnaround | 8 cycles or less | 8 | 8 | `test=virus` |
 | Synthesized cells | 1.5 x planned (94,000 partition) | 93,819 cells, buffers and ties aside, `signoff` size PASS (`d189e12`) | 44,027 cells, buffers included | r27, r01 |
-| SLVT share | 28% or less | 17.4% of the routed layout's cells (`b86f8e6`) | 20.9% after placement | r30, r04 |
+| SLVT share | 28% or less | 17.4% of the routed layout's cells (`b86f8e6`, r30; not counted on r31's ECO) | 20.9% after placement | r30, r04 |
 | Die outline | frozen at the RTL freeze | 269.136 x 179.280 um (48,251 um2), 53.0% at synthesis | 1,117.152 x 384.480 um (429,523 um2) | floorplan |
-| Global route | no overflow | none, 30.55% of the derated tracks, with M6 left to the top in a 60 um strip (`b86f8e6`) | none after 30 iterations, 10.60% of the tracks; the stage's repair was stopped in its incremental route after two hours (`bbcaa27`). A trial with resistance-aware layer assignment: none, 10.37% | r30 |
+| Global route | no overflow | none, 30.55% of the derated tracks, with M6 left to the top in a 60 um strip (`b86f8e6`) | none after 20 iterations with resistance-aware layer assignment, 10.37% of the tracks, setup -26.1 ps on the estimate (`f780bd5`); after `repair_design` every route read about -370 ps, and the top now keeps the first route unrepaired (`42ad146`) | r30, r31 |
 | Scan shift | every chain | 4 chains through 19 lockup latches, with the top | 34 of 34 chains, 665 lockup latches, placed database | `make scan-shift-top` |
-| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.6 mW, every pin annotated): 2.18 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins; not yet in place (`b86f8e6`) | grid-only trial 0.71% VDD, 0.60% VSS at 1.0 x | r30, r02 |
+| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.7 mW, every pin annotated): 2.18 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins, so 2.73 mV (0.39%) at 1.25 x; the worst lies beside the posterior macros, not at the rotators (`make lane-array-ir`); not yet in place (`f780bd5`) | grid-only trial 0.71% VDD, 0.60% VSS at 1.0 x | r31, r02 |
 | Idle cell power | 15% of full load | 3.14% of the block's virus power (top and eight partitions, clock tree in), on the first pass's clock-tree databases (RTL `26d80b8`) | same figure | `make idle-power` |
-| BIST on the final netlist | pass | the routed netlist passes all 10 `signoff` gate-level runs from every start, BIST included, as does the synthesized one (`b86f8e6`) | passes on the RTL | r30 |
-| DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS; routing FAIL on one M3 corner spacing that the ECO's route left; GDS and views built, LEF and Liberty committed under `views/` and held to the rebuilt ones (`b86f8e6`) | not routed to the end | r30 |
+| BIST on the final netlist | pass | the routed netlist passes all 10 `signoff` gate-level runs from every start, BIST included, as does the synthesized one (`f780bd5`) | passes on the RTL | r31 |
+| DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS; routing open on one M4 spacing at `u_post5/u_mem` that the ECO's route left; GDS and views built, LEF and Liberty committed under `views/` and held to the rebuilt ones (`f780bd5`) | not routed to the end | r31, r30 |
 
 ## Status
 
@@ -166,40 +166,47 @@ Closed:
 - The stages' hold report gives the worst path over every path group
   (r30); it had printed the first group's, which read +72.5 ps beside a
   hold TNS of -61,148.6 ps at the top.
+- The partition's port registers and clock slew (r31): the ECO's clock
+  leaf split now puts the new buffers of a port register leaf beside the
+  leaf driver (`eco_clock_parallel`), since one level below it made 11
+  port registers 77.7 ps late. `signoff` finds them within 59.7 ps of the
+  mean (bound 62.5 ps), clock slew at 49.1 ps, and hold at SS and TT met.
+- The decoder's lane array, one of the known IR risks (r31): `make
+  lane-array-ir` gives the drop, the strap track share and the signal
+  track use over the lane array. The worst drop, 2.18 mV at 1.0 x, lies
+  beside the posterior macros; the rotator cells see at most 0.50 mV. The
+  M5 and M6 straps take 22.3% and 19.3% of the tracks there with their
+  spacing, and signals 10.3% and 9.0%.
 - The partition's hand-off LEF and Liberty are committed under
   `views/rrg_channel/` (`make commit-views-ch`), each naming its
   generator, and `signoff`'s rebuilt check holds them to every new build.
 
 Open (each with its figure in `signoff/pending` where `signoff` checks it):
 
-- Partition, on r30's layout (flow `b86f8e6`): `signoff` fails on one
-  router violation (an M3 corner spacing that the ECO's full route left)
-  and leaves hold at 9 of 81,211 FF endpoints (-24.4 ps) and 8 TT
-  endpoints (-13.1 ps) and clock slew at one port leaf open. The worst
-  hold endpoints are the `write_word` flops that the ECO resized for slew,
-  into `u_post4/u_mem`: the ECO's repair on the estimate left them at
-  +5.2 ps and the full route moved them by 29.6 ps. The port leaf
-  `port_clkbuf_10`, a `BUFx4` put halfway to its tap, drives 38 registers
-  from 32 um away at 129.3 ps (TT, limit 60). The ECO now repairs hold
-  into the SRAMs against 40 ps of uncertainty and splits port leaves over
-  its clock slew limit into parts of at most 20 sinks. That ECO (`c34e844`)
-  ran on the same routed database: 867 hold buffers at 541 endpoints, the
-  port leaf split in two, and a full route that ended clean. The flow's
-  final report gives setup +42.2 ps, hold +1.7 ps at SS and +1.3 ps at FF
-  and no slew miss; `signoff` has not been run on that layout yet.
+- Partition, on r31's layout (flow `f780bd5`): `signoff` leaves hold at
+  one of 81,211 FF endpoints by 0.2 ps (`u_decoder/write_word[263]` into
+  `u_post4/u_mem`) and one M4 spacing between `post_rdata[295]` and
+  `u_post5/u_mem`'s pins open. Both come from the ECO's full route of
+  every net, which moved the hold path after the ECO repaired it against
+  40 ps of uncertainty at the SRAMs, and ended on the same marker as r27's
+  and r29's detailed routes, where r30's second ECO route had ended clean.
 - Dangling cells: after the partition's clock tree repair some nets have
   a driver and no load (56 in r24: repair buffers, tie cells and a clock
   leaf buffer whose sinks moved to port-register leaves). The flow does
   not remove them yet; they were not counted again on r27.
-- The top's global route (r30): with the stock layer assignment the
-  route's estimate put long nets on M2 and M3 and read -441.0 ps before
-  repair (the register port's write data into channel 4, `rst_n` into
-  `ch4_in_ready`), and the stage's repair then spent over two hours in its
-  incremental route without finishing and was stopped. A trial of the same
-  placement with resistance-aware assignment of the worst 10% of nets read
-  -26.1 ps before repair, without overflow; the top now routes that way,
-  and that stage was running at this landing. So the top still has no
-  repaired global route, detailed route, GDS or views.
+- The top's global route (r30, r31): with resistance-aware layer
+  assignment of the worst 10% of nets the route ends without overflow at
+  -26.1 ps of setup and -32.6 ps of hold on its estimate (the stock
+  assignment read -441.0 ps). Every route after `repair_design` (430
+  buffers for 224 slew misses) read about -370 ps of setup and -340 ps
+  of hold, with the register port's write data back on slow repeater
+  chains: the incremental route (36 minutes, -321.4 ps, after which
+  `repair_timing` did not converge), a full route in the same session
+  (-368.2 ps, 7 gcells over) and one in a fresh session (-371.3 ps). The
+  cause is not found. The top now keeps its first route (`gr_repair 0`)
+  and leaves the slew misses to the ECO's resizing; that stage was
+  running at this landing, so the top still has no detailed route, GDS or
+  views.
 - The top's clock tree repair needs 8,318 hold buffers; most drive scan
   flops' `D` pins inside the spine, from the narrowing units' logic, whose
   registers span about 250 ps of latency on the placement estimate (r30).
@@ -252,7 +259,8 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   next (1,232 s). A rehearsal of `18bbcb7` in the same way passed 10 of
   10 steps in 33 minutes (1,975 s). A rehearsal of `8543c88`, beside the
   partition's `signoff` and two global routes of the top, passed 10 of 10
-  steps in 19 minutes (1,161 s).
+  steps in 19 minutes (1,161 s). A rehearsal of `ca34c5b`, beside two
+  global routes of the top, passed 10 of 10 steps in 17 minutes (993 s).
 
 ## Building and testing
 
