@@ -172,15 +172,32 @@ to a moved pin) during its resistance-aware assignment, so the critical
 nets may have been picked from the previous route's wires. A scratch run
 tested that: the saved database in a fresh session, with the placement
 estimate, routed again without a warning but read -371.3 ps all the same.
-So the cause lies in what ``repair_design`` and legalization change, and
-was not found. On the placement estimate the same database reads
--149.3 ps, against -89.0 ps after the clock tree repair.
+So the cause lies in what ``repair_design`` and legalization change. On
+the placement estimate the same database reads -149.3 ps, against
+-89.0 ps after the clock tree repair. The guides of the write data nets,
+in um by layer, show where the time goes:
+
+========================== ================================ ================================
+Net                        First route                      Full route after repair_design
+========================== ================================ ================================
+``access_wdata[19]``       M6 81, M7 14, M2 to M5 16        M2 23, M3 58, M4 24, M6 34, M7 52
+``u_reg_file/net1511``     M6 70, M4 27, M5 14, others 15   M2 39, M3 39, M4 62, M5 19, M6 2
+``u_reg_file/net1510``     M6 54, M4 41, M7 15, others 7    M2 40, M3 30, M4 50, M5 44, M6 4
+========================== ================================ ================================
+
+After the repair these nets no longer fall among the 10% of nets that
+the router assigns by resistance, and run on M2 to M4 again. Whether a
+larger share, or routing them as critical by name, keeps them up was not
+tried.
 
 The top now keeps its first route unrepaired (``gr_repair 0``, flow of
 ``42ad146``); the 224 slew and 3 capacitance misses that
 ``repair_design`` would have buffered go to the ECO's resizing after the
-detailed route, and hold to its repair. That stage was running at this
-landing.
+detailed route, and hold to its repair. That stage ended as its first
+route had: no overflow in 26.3 minutes, setup -26.1 ps (TNS -65.5 ps),
+hold -32.6 ps at SS and -16.5 ps at FF (TNS -3,119.4 ps) on the
+estimate. The first detailed route of the top started from it and was
+running at this landing.
 
 Not run
 -------

@@ -34,9 +34,9 @@ record among them. Two misses stay open, each of the size that the ECO's
 full route moves from run to run: hold at one FF endpoint by 0.2 ps, and
 one M4 spacing at an SRAM pin. The top routes globally without
 overflow at -26.1 ps of setup on the estimate, but every route after the
-global route's repair read about -370 ps (r31), for a cause not yet
-found; the top now keeps its first route unrepaired and leaves slew to
-the ECO. Its detailed route, GDS, views and sign-off are still to come.
+global route's repair read about -370 ps (r31), since the repair took the write data nets out of the
+share that the router assigns by resistance; the top now keeps its first
+route unrepaired and leaves slew to the ECO. Its detailed route, GDS, views and sign-off are still to come.
 Each figure names the run record in `runs/` that made it and the commit
 it ran on.
 
@@ -203,10 +203,12 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   chains: the incremental route (36 minutes, -321.4 ps, after which
   `repair_timing` did not converge), a full route in the same session
   (-368.2 ps, 7 gcells over) and one in a fresh session (-371.3 ps). The
-  cause is not found. The top now keeps its first route (`gr_repair 0`)
-  and leaves the slew misses to the ECO's resizing; that stage was
-  running at this landing, so the top still has no detailed route, GDS or
-  views.
+  guides show the write data nets back on M2 to M4 after the repair,
+  outside the 10% that the router assigns by resistance. The top now
+  keeps its first route (`gr_repair 0`, -26.1 ps setup, -32.6 ps hold at
+  SS on the estimate) and leaves the slew misses to the ECO's resizing.
+  Its first detailed route was running at this landing, so the top still
+  has no detailed route, GDS or views.
 - The top's clock tree repair needs 8,318 hold buffers; most drive scan
   flops' `D` pins inside the spine, from the narrowing units' logic, whose
   registers span about 250 ps of latency on the placement estimate (r30).
