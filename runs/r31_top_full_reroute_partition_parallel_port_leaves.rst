@@ -196,12 +196,16 @@ The top now keeps its first route unrepaired (``gr_repair 0``, flow of
 detailed route, and hold to its repair. That stage ended as its first
 route had: no overflow in 26.3 minutes, setup -26.1 ps (TNS -65.5 ps),
 hold -32.6 ps at SS and -16.5 ps at FF (TNS -3,119.4 ps) on the
-estimate. The first detailed route of the top started from it and was
-running at this landing.
+estimate. The top's first detailed route started from it and took 53
+minutes at 10 threads, at most 8.2 GB (the partition's takes about
+44 GB): 43,247 violations after the first pass, 10,703, 9,243, 842, 126,
+then 21 from the ninth pass on, and 19 after the last. They are 9 shorts
+and 8 metal spacings, several with VDD, and 2 end-of-line keep-outs. They
+were not examined further before this landing.
 
 Not run
 -------
 
-The top's detailed route, ECO, GDS, views and sign-off; the in-place IR,
+The top's ECO, GDS, views and sign-off; the in-place IR,
 idle power and flat timing, which need the routed top. The ECO did not
 try to mend the partition's last two misses.

@@ -36,7 +36,8 @@ one M4 spacing at an SRAM pin. The top routes globally without
 overflow at -26.1 ps of setup on the estimate, but every route after the
 global route's repair read about -370 ps (r31), since the repair took the write data nets out of the
 share that the router assigns by resistance; the top now keeps its first
-route unrepaired and leaves slew to the ECO. Its detailed route, GDS, views and sign-off are still to come.
+route unrepaired and leaves slew to the ECO. Its first detailed route ends at 19 violations; its ECO, GDS,
+views and sign-off are still to come.
 Each figure names the run record in `runs/` that made it and the commit
 it ran on.
 
@@ -207,8 +208,9 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   outside the 10% that the router assigns by resistance. The top now
   keeps its first route (`gr_repair 0`, -26.1 ps setup, -32.6 ps hold at
   SS on the estimate) and leaves the slew misses to the ECO's resizing.
-  Its first detailed route was running at this landing, so the top still
-  has no detailed route, GDS or views.
+  Its first detailed route ended at 19 violations (9 shorts, several
+  with VDD, 8 spacings and 2 end-of-line keep-outs) in 53 minutes at
+  8.2 GB; the ECO, GDS and views are still to come.
 - The top's clock tree repair needs 8,318 hold buffers; most drive scan
   flops' `D` pins inside the spine, from the narrowing units' logic, whose
   registers span about 250 ps of latency on the placement estimate (r30).
