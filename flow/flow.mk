@@ -41,7 +41,7 @@ define stage
 endef
 
 .PHONY: synth-ch floorplan-ch macros-ch pins-ch pdn-ch scan-ch global-place-ch place-ch views-ch commit-views-ch \
-  cts-ch cts-repair-ch global-route-ch route-ch eco-ch final-ch views-cts-ch \
+  cts-ch cts-repair-ch global-route-ch route-ch eco-ch eco2-ch final-ch views-cts-ch \
   synth-top floorplan-top pins-top pdn-top scan-top global-place-top place-top ir-trial \
   cts-top cts-repair-top global-route-top route-top eco-top final-top views-top \
   check-floorplan check-floorplan-final early-ch early-top ci-flow clean-flow picture-ch picture-top picture-routed-ch
@@ -94,7 +94,7 @@ $(eval $(call content_stamp,top_cts,$(TOP_TCL) flow/$(TOP)/route_settings.tcl fl
 $(eval $(call content_stamp,top_cts_repair,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/cts_repair.tcl flow/common/clock_leaves.tcl))
 $(eval $(call content_stamp,top_global_route,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/global_route.tcl))
 $(eval $(call content_stamp,top_detail_route,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/detail_route.tcl))
-$(eval $(call content_stamp,top_eco,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/$(TOP)/eco_settings.tcl flow/common/eco.tcl flow/common/clock_leaves.tcl))
+$(eval $(call content_stamp,top_eco,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/$(TOP)/eco_settings.tcl flow/common/eco.tcl flow/common/clock_leaves.tcl flow/common/pin_straps.tcl))
 $(eval $(call content_stamp,top_final,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/final.tcl))
 
 # The top depends on the content of the partition's views, so that views
@@ -107,6 +107,11 @@ $(STAMPS)/$(1).sha: $(3) FORCE
 endef
 $(eval $(call view_stamp,ch_cts_lef,$(CH_BUILD)/views_cts/$(CH).lef,$(CH_BUILD)/views_cts/$(CH).lef))
 $(eval $(call view_stamp,ch_cts_views,$(addprefix $(CH_BUILD)/views_cts/$(CH),.lef _slow.lib _fast.lib),$(CH_BUILD)/views_cts/$(CH).lef))
+# The top's ECO and final stages time the partition with its routed views,
+# which sign-off reads too: the clock tree stage's views differ from them in
+# latency, and a top repaired against those can miss hold on the routed
+# ones.
+$(eval $(call view_stamp,ch_routed_libs,$(addprefix $(CH_VIEWS)/$(CH),_slow.lib _fast.lib),$(CH_VIEWS)/$(CH).lef))
 
 # PARTITION
 synth-ch: $(CH_NETLIST)
@@ -167,8 +172,16 @@ $(CH_BUILD)/12_eco.odb: $(CH_BUILD)/12_detail_route.odb $(CH_BUILD)/12_detail_ro
 	$(call stage,$(CH),$(CH_BUILD),flow/common/eco.tcl,12_eco)
 
 final-ch: $(CH_BUILD)/final.gds
-$(CH_BUILD)/13_final.odb: $(CH_BUILD)/12_eco.odb $(STAMPS)/ch_final.sha
-	$(call stage,$(CH),$(CH_BUILD),flow/common/final.tcl,13_final)
+# A second ECO pass on the first one's routed and extracted database
+# (flow/common/eco.tcl, ECO_PASS=2).
+eco2-ch: $(CH_BUILD)/12_eco2.odb
+$(CH_BUILD)/12_eco.spef: $(CH_BUILD)/12_eco.odb
+	$(call stage,$(CH),$(CH_BUILD),flow/common/extract.tcl,12_eco_extract,EXTRACT_SOURCE=$< EXTRACT_SPEF=$@)
+$(CH_BUILD)/12_eco2.odb: $(CH_BUILD)/12_eco.odb $(CH_BUILD)/12_eco.spef $(STAMPS)/ch_eco.sha
+	$(call stage,$(CH),$(CH_BUILD),flow/common/eco.tcl,12_eco2,ECO_PASS=2)
+
+$(CH_BUILD)/13_final.odb: $(CH_BUILD)/12_eco2.odb $(STAMPS)/ch_final.sha
+	$(call stage,$(CH),$(CH_BUILD),flow/common/final.tcl,13_final,FINAL_SOURCE=12_eco2)
 $(CH_BUILD)/final.gds: $(CH_BUILD)/13_final.odb
 	$(call gds,$(CH_BUILD),$(CH),$(MACRO_LEFS),)
 
@@ -275,11 +288,11 @@ final-top: $(TOP_BUILD)/final.gds
 eco-top: $(TOP_BUILD)/12_eco.odb
 $(TOP_BUILD)/12_detail_route.spef: $(TOP_BUILD)/12_detail_route.odb
 	$(call stage,$(TOP),$(TOP_BUILD),flow/common/extract.tcl,12_extract,PARTITION_VIEWS=$(CH_CTS_VIEWS) EXTRACT_SOURCE=$< EXTRACT_SPEF=$@)
-$(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/12_detail_route.odb $(TOP_BUILD)/12_detail_route.spef $(STAMPS)/top_eco.sha
-	$(call stage,$(TOP),$(TOP_BUILD),flow/common/eco.tcl,12_eco,PARTITION_VIEWS=$(CH_CTS_VIEWS))
+$(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/12_detail_route.odb $(TOP_BUILD)/12_detail_route.spef $(STAMPS)/top_eco.sha $(STAMPS)/ch_routed_libs.sha
+	$(call stage,$(TOP),$(TOP_BUILD),flow/common/eco.tcl,12_eco)
 
-$(TOP_BUILD)/13_final.odb: $(TOP_BUILD)/12_eco.odb $(STAMPS)/top_final.sha
-	$(call stage,$(TOP),$(TOP_BUILD),flow/common/final.tcl,13_final,PARTITION_VIEWS=$(CH_CTS_VIEWS))
+$(TOP_BUILD)/13_final.odb: $(TOP_BUILD)/12_eco.odb $(STAMPS)/top_final.sha $(STAMPS)/ch_routed_libs.sha
+	$(call stage,$(TOP),$(TOP_BUILD),flow/common/final.tcl,13_final)
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/13_final.odb $(CH_BUILD)/final.gds
 	$(call gds,$(TOP_BUILD),$(TOP),$(MACRO_LEFS) $(CH_VIEWS)/$(CH).lef,$(CH_BUILD)/final.gds)
 

@@ -1,6 +1,17 @@
 set lib_corner {SS FF}
 set clock_tree_built 1
-set input_db $::env(BUILD_DIR)/12_detail_route.odb
+# A second pass (ECO_PASS=2) starts from the first pass's routed database,
+# timed on its own extraction, and writes 12_eco2.odb with reports eco2.*.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {$eco_pass == 1} {
+  set eco_source 12_detail_route
+  set eco_name eco
+} else {
+  set eco_source 12_eco
+  set eco_name eco$eco_pass
+}
+set eco_stage 12_$eco_name
+set input_db $::env(BUILD_DIR)/$eco_source.odb
 source $::env(PROJECT_ROOT)/flow/common/open.tcl
 source $project_root/flow/$design/route_settings.tcl
 source $project_root/flow/$design/eco_settings.tcl
@@ -14,22 +25,55 @@ if {[info exists routing_layer_adjustments]} {
   }
 }
 
+# NAMES
+# The clock tree builder names a copied clock gate and its clock net after
+# the original's path (clone_1_u_out_arbiter/u_slice/u_main_gate/u_icg) but
+# puts them in the top module, where no instance clone_1_u_out_arbiter
+# exists: the parasitics reader then finds neither (r31: 108 warnings, two
+# gates and two nets left without their wires). An instance or net of the
+# top module whose name runs through an instance that does not exist gets
+# its dividers replaced by underscores.
+proc divider_head {name} {
+  if {[regexp {^((?:[^/\\]|\\.)*)/} $name -> head]} {
+    return $head
+  }
+  return ""
+}
+set top_module [$block getTopModule]
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  set head [divider_head $name]
+  if {$head eq "" || [$top_module findModInst $head] ne "NULL"} {
+    continue
+  }
+  if {[string match *dbInst* $object] && [[$object getModule] getName] ne [$top_module getName]} {
+    continue
+  }
+  set new_name [regsub -all {([^\\])/} $name {\1_}]
+  if {![$object rename $new_name]} {
+    error "eco: cannot rename $name to $new_name"
+  }
+  incr renamed
+  lappend renamed_names "$name -> $new_name"
+}
+
 # PARASITICS
 # From the routed database's own extraction (flow/common/extract.tcl). Nets
 # that the ECO changes are estimated from their global route.
 foreach corner $lib_corner {
-  read_spef -corner $corner $build_dir/12_detail_route.spef
+  read_spef -corner $corner $build_dir/$eco_source.spef
 }
 est::set_parasitics_src detailed_routing
-report_placed_timing $build_dir/reports/eco.before
-report_hold_slack $build_dir/reports/eco.before
+report_placed_timing $build_dir/reports/$eco_name.before
+report_hold_slack $build_dir/reports/$eco_name.before
 # The full route that follows moves wires, and r27's moved 23 read rotator
 # pins from under the 320 ps limit to up to 329.6 ps (r28). A block may set
 # a tighter limit for the ECO's slew repair (eco_slew_limit, ps).
 if {[info exists eco_slew_limit]} {
   set_max_transition $eco_slew_limit [current_design]
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/eco.before.electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/$eco_name.before.electrical.txt
 
 # PIN SIGNATURES
 # A net is rerouted when one of its pins is new, gone or moved.
@@ -58,7 +102,22 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-set eco_log [open $build_dir/reports/eco.txt w]
+set eco_log [open $build_dir/reports/$eco_name.txt w]
+puts $eco_log "renamed: $renamed"
+if {$renamed} {
+  puts $eco_log [join $renamed_names \n]
+}
+
+# STRAPS AT BLOCK PINS
+# A block may clear the top's supply straps that start too close to a hard
+# block's pins on eco_pin_strap_layers (flow/common/pin_straps.tcl); the
+# nets of those pins are routed again.
+set strap_nets {}
+if {[info exists eco_pin_strap_layers]} {
+  source $project_root/flow/common/pin_straps.tcl
+  set strap_nets [clear_straps_at_block_pins $block $eco_pin_strap_layers \
+    $eco_pin_strap_clearance $eco_pin_strap_reach $eco_log]
+}
 
 # FUNCTIONAL PATCH
 # The reset pin must open the root clock gate directly (rtl/rrg_clock_ctrl.sv).
@@ -150,7 +209,7 @@ proc strongest_in_family {master} {
 }
 
 set resized {}
-set report [open $build_dir/reports/eco.before.electrical.txt]
+set report [open $build_dir/reports/$eco_name.before.electrical.txt]
 set section ""
 while {[gets $report line] >= 0} {
   if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
@@ -197,21 +256,21 @@ dict for {name pins} $edited {
     lappend changed_nets $name
   }
 }
-set spef $build_dir/12_detail_route.spef
+set spef $build_dir/$eco_source.spef
 if {[llength $changed_nets]} {
-  set list_file $build_dir/reports/eco.estimated_nets.txt
+  set list_file $build_dir/reports/$eco_name.estimated_nets.txt
   set channel [open $list_file w]
   puts $channel [join $changed_nets \n]
   close $channel
-  set spef $build_dir/12_eco_edited.spef
-  puts $eco_log [exec python3 $project_root/scripts/spef_drop_nets.py $build_dir/12_detail_route.spef $list_file $spef]
+  set spef $build_dir/${eco_stage}_edited.spef
+  puts $eco_log [exec python3 $project_root/scripts/spef_drop_nets.py $build_dir/$eco_source.spef $list_file $spef]
   puts $eco_log "nets timed from the estimate after the edits: [llength $changed_nets]"
 }
 foreach corner $lib_corner {
   read_spef -corner $corner $spef
 }
 est::set_parasitics_src detailed_routing
-report_hold_slack $build_dir/reports/eco.edited
+report_hold_slack $build_dir/reports/$eco_name.edited
 
 # The full route that follows moves the SRAMs' input paths against the
 # wires that this repair sees: r30's repair left u_post4/u_mem at +5.2 ps at
@@ -263,6 +322,12 @@ dict for {name pins} $after {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    incr rerouted
+  }
+}
+foreach net $strap_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
@@ -333,15 +398,15 @@ if {[info exists eco_full_route] && $eco_full_route && ($rerouted > 0 || $neighb
   puts $eco_log "full route: $full more nets lose their wires"
 }
 
-save_db $build_dir/12_eco_placed.odb
+save_db $build_dir/${eco_stage}_placed.odb
 close $eco_log
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
 # A database that needs no change keeps its routes, since the router would
 # only load and check the whole block again.
 if {$rerouted == 0 && $neighbours == 0} {
-  check_antennas -report_file $build_dir/reports/eco_antennas.rpt
-  save_db $build_dir/12_eco.odb
+  check_antennas -report_file $build_dir/reports/${eco_name}_antennas.rpt
+  save_db $build_dir/$eco_stage.odb
   exit
 }
 
@@ -350,12 +415,12 @@ if {$rerouted == 0 && $neighbours == 0} {
 # so the nets of that pin's cell lose their wires too and the route runs
 # again, at most eco_access_retries times; any other error stops the stage.
 set retries 0
-while {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1} error]} {
+while {[catch {detailed_route -output_drc $build_dir/reports/${eco_name}_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1} error]} {
   if {![string match *1231* $error] || $retries >= $eco_access_retries} {
     error "eco route: $error"
   }
   # The router names the pins in its log only, not in the error.
-  set channel [open $build_dir/logs/12_eco.log]
+  set channel [open $build_dir/logs/$eco_stage.log]
   set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
   close $channel
   set inst_names {}
@@ -383,7 +448,7 @@ while {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute
     }
   }
   set inst_name [join [dict keys $inst_names] ", "]
-  set eco_log [open $build_dir/reports/eco.txt a]
+  set eco_log [open $build_dir/reports/$eco_name.txt a]
   puts $eco_log "route retry [incr retries]: $error; $cleared nets of $inst_name lose their wires"
   close $eco_log
 }
@@ -391,9 +456,9 @@ while {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+  detailed_route -output_drc $build_dir/reports/${eco_name}_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
   incr rounds
 }
-check_antennas -report_file $build_dir/reports/eco_antennas.rpt
+check_antennas -report_file $build_dir/reports/${eco_name}_antennas.rpt
 
-save_db $build_dir/12_eco.odb
+save_db $build_dir/$eco_stage.odb

@@ -1,6 +1,8 @@
 set lib_corner {SS FF}
 set clock_tree_built 1
-set input_db $::env(BUILD_DIR)/12_eco.odb
+# From the last ECO pass that the block runs (FINAL_SOURCE, 12_eco by default).
+set final_source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "12_eco"}]
+set input_db $::env(BUILD_DIR)/$final_source.odb
 source $::env(PROJECT_ROOT)/flow/common/open.tcl
 source $project_root/flow/$design/route_settings.tcl
 set block [ord::get_db_block]

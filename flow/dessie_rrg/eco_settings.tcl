@@ -14,3 +14,13 @@ set eco_neighbour_reach 2.0
 
 # Routes run again after a pin without an access point (DRT-1231).
 set eco_access_retries 2
+
+# The VDD stubs in the strip between the north partitions and the die edge
+# start 0.124 um above the partitions' M5 pins, too close for the via that
+# turns a pin's wire onto M4: r31's detailed route ended at 19 violations
+# there. Stubs within 0.4 um of such a pin and within 0.1 um of its column
+# are removed (flow/common/pin_straps.tcl); the spine's straps, 0.787 um
+# from the partitions' inner edges, stay.
+set eco_pin_strap_layers {M5}
+set eco_pin_strap_clearance 0.1
+set eco_pin_strap_reach 0.4

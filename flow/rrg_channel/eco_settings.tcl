@@ -34,3 +34,13 @@ set eco_access_retries 2
 
 # Every net is routed again when the ECO routes (flow/common/eco.tcl).
 set eco_full_route 1
+
+# A second pass (ECO_PASS=2) repairs what the first pass's full route left,
+# timed on that route's extraction: r31's left hold at FF of -0.2 ps into
+# u_post4/u_mem, whose paths the first pass had timed on placement
+# estimates, and one M4 spacing at u_post5/u_mem's pins. Its few changes are
+# routed incrementally, against the constraints' own uncertainty.
+if {$eco_pass == 2} {
+  unset eco_macro_hold_uncertainty
+  set eco_full_route 0
+}
