@@ -70,7 +70,7 @@ ci:
 # signoff at each level and the project's own checks on the layouts that
 # signoff wrote. Every step runs, and the summary lists those that failed.
 OWN_CHECKS = power-up-ch power-up-top four-state scan-shift-ch scan-shift-top check-floorplan-final check-top-floorplan slvt-share flat-timing \
-  idle-power ir-in-place
+  idle-power ir-in-place lane-array-ir
 
 signoff: views-ch views-top
 	@mkdir -p $(BUILD)/checks

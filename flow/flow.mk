@@ -40,7 +40,7 @@ define stage
 	  $(OPENROAD) -no_init -exit $(3) > $(2)/logs/$(4).log 2>&1 || { tail -20 $(2)/logs/$(4).log; exit 1; }
 endef
 
-.PHONY: synth-ch floorplan-ch macros-ch pins-ch pdn-ch scan-ch global-place-ch place-ch views-ch commit-views-ch \
+.PHONY: synth-ch floorplan-ch macros-ch pins-ch pdn-ch scan-ch global-place-ch place-ch views-ch commit-views-ch commit-views-top \
   cts-ch cts-repair-ch global-route-ch route-ch eco-ch eco2-ch final-ch views-cts-ch \
   synth-top floorplan-top pins-top pdn-top scan-top global-place-top place-top ir-trial \
   cts-top cts-repair-top global-route-top route-top eco-top final-top views-top \
@@ -173,15 +173,17 @@ $(CH_BUILD)/12_eco.odb: $(CH_BUILD)/12_detail_route.odb $(CH_BUILD)/12_detail_ro
 
 final-ch: $(CH_BUILD)/final.gds
 # A second ECO pass on the first one's routed and extracted database
-# (flow/common/eco.tcl, ECO_PASS=2).
+# (flow/common/eco.tcl, ECO_PASS=2). Its incremental route stopped three
+# times on pins without an access point far from its changes (DRT-1231,
+# r32), so the final stage still reads the first pass (12_eco.odb).
 eco2-ch: $(CH_BUILD)/12_eco2.odb
 $(CH_BUILD)/12_eco.spef: $(CH_BUILD)/12_eco.odb
 	$(call stage,$(CH),$(CH_BUILD),flow/common/extract.tcl,12_eco_extract,EXTRACT_SOURCE=$< EXTRACT_SPEF=$@)
 $(CH_BUILD)/12_eco2.odb: $(CH_BUILD)/12_eco.odb $(CH_BUILD)/12_eco.spef $(STAMPS)/ch_eco.sha
 	$(call stage,$(CH),$(CH_BUILD),flow/common/eco.tcl,12_eco2,ECO_PASS=2)
 
-$(CH_BUILD)/13_final.odb: $(CH_BUILD)/12_eco2.odb $(STAMPS)/ch_final.sha
-	$(call stage,$(CH),$(CH_BUILD),flow/common/final.tcl,13_final,FINAL_SOURCE=12_eco2)
+$(CH_BUILD)/13_final.odb: $(CH_BUILD)/12_eco.odb $(STAMPS)/ch_final.sha
+	$(call stage,$(CH),$(CH_BUILD),flow/common/final.tcl,13_final)
 $(CH_BUILD)/final.gds: $(CH_BUILD)/13_final.odb
 	$(call gds,$(CH_BUILD),$(CH),$(MACRO_LEFS),)
 
@@ -302,6 +304,11 @@ $(TOP_VIEWS)/$(TOP).lef: $(TOP_BUILD)/13_final.odb $(TOP_BUILD)/final.gds $(STAM
 	$(call stage,$(TOP),$(TOP_BUILD),flow/common/views.tcl,views_slow,VIEW_STAGE=final VIEW_CORNER=SS VIEW_SOURCE=$<)
 	$(call stage,$(TOP),$(TOP_BUILD),flow/common/views.tcl,views_typical,VIEW_STAGE=final VIEW_CORNER=TT VIEW_SOURCE=$<)
 	$(call stage,$(TOP),$(TOP_BUILD),flow/common/views.tcl,views_fast,VIEW_STAGE=final VIEW_CORNER=FF VIEW_SOURCE=$<)
+
+COMMITTED_TOP_VIEWS = $(TOP).lef $(TOP)_slow.lib $(TOP)_typical.lib $(TOP)_fast.lib
+commit-views-top: $(TOP_VIEWS)/$(TOP).lef
+	mkdir -p $(PROJECT_ROOT)/views/$(TOP)
+	cp $(addprefix $(TOP_VIEWS)/,$(COMMITTED_TOP_VIEWS)) $(PROJECT_ROOT)/views/$(TOP)/
 
 # PICTURES
 # The GUI needs a display: xvfb-run gives it one.

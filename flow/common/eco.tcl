@@ -400,7 +400,49 @@ if {[info exists eco_full_route] && $eco_full_route && ($rerouted > 0 || $neighb
 
 save_db $build_dir/${eco_stage}_placed.odb
 close $eco_log
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+# The incremental route takes the global route stage's options where a
+# block asks for them (eco_gr_stage_options): without them it runs the stock
+# layer assignment and stops on any overflow, as r32's top ECO did
+# (GRT-0116) after 2,509 changed cells. The overflow is then held to the
+# stage's bound (gr_max_overflow) for the detailed router to resolve.
+set end_options {}
+if {[info exists eco_gr_stage_options] && $eco_gr_stage_options} {
+  if {[info exists gr_critical_nets]} {
+    lappend end_options -resistance_aware -critical_nets_percentage $gr_critical_nets
+  }
+  lappend end_options -congestion_iterations 30 -verbose
+  if {[info exists gr_max_overflow]} {
+    lappend end_options -allow_congestion
+  }
+}
+set congestion_report $build_dir/reports/congestion_$eco_name.rpt
+file delete -force $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report {*}$end_options
+if {"-allow_congestion" in $end_options} {
+  # The router writes the report only when it ends with overflow.
+  set overflow 0
+  set regions 0
+  if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {overflow:([0-9]+)} $line -> units]} {
+        incr overflow $units
+        incr regions
+      }
+    }
+    close $channel
+    if {$regions == 0} {
+      error "eco route: a congestion report with no region in it"
+    }
+  }
+  set eco_log [open $build_dir/reports/$eco_name.txt a]
+  puts $eco_log "incremental global route overflow: $overflow in $regions regions (at most $gr_max_overflow)"
+  close $eco_log
+  if {$overflow > $gr_max_overflow} {
+    save_db $build_dir/${eco_stage}_overflow.odb
+    error "eco route: overflow $overflow over gr_max_overflow $gr_max_overflow"
+  }
+}
 
 # A database that needs no change keeps its routes, since the router would
 # only load and check the whole block again.

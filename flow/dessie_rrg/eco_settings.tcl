@@ -24,3 +24,9 @@ set eco_access_retries 2
 set eco_pin_strap_layers {M5}
 set eco_pin_strap_clearance 0.1
 set eco_pin_strap_reach 0.4
+
+# The incremental global route takes the global route stage's options
+# (resistance-aware layers for the worst 10% of nets, up to 3 gcells of
+# overflow): with the stock ones it stopped on overflow (GRT-0116) after
+# the 2,509 cells that r32's ECO changed.
+set eco_gr_stage_options 1
