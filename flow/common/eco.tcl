@@ -419,28 +419,23 @@ set congestion_report $build_dir/reports/congestion_$eco_name.rpt
 file delete -force $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report {*}$end_options
 if {"-allow_congestion" in $end_options} {
-  # The router writes the report only when it ends with overflow.
-  set overflow 0
-  set regions 0
-  if {[file exists $congestion_report]} {
-    set channel [open $congestion_report]
-    while {[gets $channel line] >= 0} {
-      if {[regexp {overflow:([0-9]+)} $line -> units]} {
-        incr overflow $units
-        incr regions
-      }
-    }
-    close $channel
-    if {$regions == 0} {
-      error "eco route: a congestion report with no region in it"
-    }
+  # The incremental route writes no congestion report even when it ends
+  # with overflow (r32's top: 14 gcells over in its log, no report), so the
+  # overflow is read from the last congestion table in the stage's log.
+  set channel [open $build_dir/logs/$eco_stage.log]
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ / +\d+ / +(\d+)\s*$} [read $channel]]
+  close $channel
+  if {![llength $totals]} {
+    error "eco route: no congestion table in $build_dir/logs/$eco_stage.log"
   }
+  set overflow [lindex $totals end]
   set eco_log [open $build_dir/reports/$eco_name.txt a]
-  puts $eco_log "incremental global route overflow: $overflow in $regions regions (at most $gr_max_overflow)"
+  set limit [expr {[info exists eco_gr_max_overflow] ? $eco_gr_max_overflow : $gr_max_overflow}]
+  puts $eco_log "incremental global route overflow: $overflow gcells (at most $limit)"
   close $eco_log
-  if {$overflow > $gr_max_overflow} {
+  if {$overflow > $limit} {
     save_db $build_dir/${eco_stage}_overflow.odb
-    error "eco route: overflow $overflow over gr_max_overflow $gr_max_overflow"
+    error "eco route: overflow $overflow over $limit"
   }
 }
 

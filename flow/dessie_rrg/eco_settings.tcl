@@ -26,7 +26,11 @@ set eco_pin_strap_clearance 0.1
 set eco_pin_strap_reach 0.4
 
 # The incremental global route takes the global route stage's options
-# (resistance-aware layers for the worst 10% of nets, up to 3 gcells of
-# overflow): with the stock ones it stopped on overflow (GRT-0116) after
-# the 2,509 cells that r32's ECO changed.
+# (resistance-aware layers for the worst 10% of nets, 30 congestion
+# iterations, overflow allowed): with the stock ones it stopped on overflow
+# (GRT-0116) after the 2,509 cells that r32's ECO changed.
 set eco_gr_stage_options 1
+# That route ended 14 gcells over (M2 4, M3 2, M4 6, M6 2) among the
+# 2,695 nets it routed again, and the detailed route then ended clean in
+# 54 minutes (r32). The ECO allows up to 20.
+set eco_gr_max_overflow 20
