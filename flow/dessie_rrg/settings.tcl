@@ -4,6 +4,8 @@ set extra_lefs [list $partition_views/$partition.lef]
 set extra_libs {}
 dict set corner_libs SS [list $partition_views/${partition}_slow.lib]
 dict set corner_libs FF [list $partition_views/${partition}_fast.lib]
+# The typical corner serves the typical hand-off view only.
+dict set corner_libs TT [list $partition_views/${partition}_typical.lib]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # FLOORPLAN
