@@ -44,7 +44,7 @@ endef
   cts-ch cts-repair-ch global-route-ch route-ch eco-ch eco2-ch final-ch views-cts-ch \
   synth-top floorplan-top pins-top pdn-top scan-top global-place-top place-top ir-trial \
   cts-top cts-repair-top global-route-top route-top eco-top final-top views-top \
-  check-floorplan check-floorplan-final early-ch early-top ci-flow clean-flow picture-ch picture-top picture-routed-ch
+  check-floorplan check-floorplan-final early-ch early-top ci-flow clean-flow picture-ch picture-top picture-routed-ch picture-routed-top
 
 
 # CONTENT STAMPS
@@ -319,6 +319,10 @@ picture-ch: $(CH_BUILD)/8_detail_place.odb
 picture-top: $(TOP_BUILD)/8_detail_place.odb
 	PICTURE_DB=$< PICTURE_PNG=$(TOP_BUILD)/$(TOP)_placed.png xvfb-run -a $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/flow/common/picture.tcl
 	@echo $(TOP_BUILD)/$(TOP)_placed.png
+
+picture-routed-top: $(TOP_BUILD)/13_final.odb
+	PICTURE_DB=$< PICTURE_PNG=$(TOP_BUILD)/$(TOP)_routed.png xvfb-run -a $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/flow/common/picture.tcl
+	@echo $(TOP_BUILD)/$(TOP)_routed.png
 
 picture-routed-ch: $(CH_BUILD)/13_final.odb
 	PICTURE_DB=$< PICTURE_PNG=$(CH_BUILD)/$(CH)_routed.png xvfb-run -a $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/flow/common/picture.tcl

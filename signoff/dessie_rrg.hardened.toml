@@ -1,3 +1,6 @@
+# The supply enters at the bumps, listed by the grid stage (flow/dessie_rrg/pdn.tcl).
+include = ["build/dessie_rrg/bumps.toml"]
+
 [[macro]]
 name = "rrg_channel"
 lef = "build/rrg_channel/views/rrg_channel.lef"
