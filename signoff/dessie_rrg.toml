@@ -60,3 +60,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched into the placed netlist"
+
+# CLOCK-DOMAIN CROSSINGS
+# The register port's four-phase crossing and the reset synchronizers, as
+# the plan's crossing table gives them (doc/plan.rst, clocks and resets).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.ack_level"]
+reason = "level request from cfg_clk into clk and level acknowledge from clk into cfg_clk, each through a two-flop synchronizer (u_request_sync, u_ack_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reg_port.u_core_reset_sync.stage1", "g_spine[*].u_reset_sync.rst_out_n", "g_spine[*].u_reset_sync.stage1", "u_hub_reset_sync.rst_out_n", "u_hub_reset_sync.stage1"]
+reason = "the core reset pin reaches only reset synchronizers: one on clk beside each partition, the hub's, and the core reset's synchronizer into cfg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.rst_out_n", "u_cfg_reset_sync.stage1"]
+reason = "the register port's reset pin reaches only its synchronizer on cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+to = ["u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
+reason = "address, data and direction are held on cfg_clk from the request until the acknowledge, and the clk side takes them through a clock gate enabled by the synchronized request (u_access_gate)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.access_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data are held on clk while the acknowledge is high, and the cfg_clk side takes them through a clock gate enabled by the synchronized acknowledge (u_rdata_gate)"
