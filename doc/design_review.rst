@@ -432,7 +432,8 @@ for the top.
      - Minor
      - The check reads the routed databases with the tree, with every pin's
        activity from that database's own gate-level run, and reports the
-       clock tree's share (``scripts/idle_power.rst``).
+       clock tree's share (``scripts/idle_power.rst``). On the routed
+       databases of both levels (r32): 2.09% of the virus power.
      - ``make idle-power``
    * - C8
      - CI takes about 60 minutes against the 20-minute aim.

@@ -112,10 +112,12 @@ the block's supply mesh, so nothing of the chip may route over the block.
 
 The block's static IR limit is 3% of 0.7 V per rail at 1.25 times the
 power-virus load, from the bumps to every instance. The plan (IR drop) shares
-it out as 2.0% at the top and 0.4% in the partitions at the virus load. The
+it out as 1.0% at the top and 1.4% in the partitions at the virus load. The
 drop in the package and the bumps is outside that limit. The block draws
-about 0.6 W at the virus load, an estimate that rests partly on the SRAMs'
-typical-only models.
+1,127.4 mW at the virus load in ``signoff``'s power check of the routed
+top (r32), each partition at its own run's 139.7 mW, which rests partly on
+the SRAMs' typical-only models; parked with the root clock running, its
+standard cells take 13.4 mW at TT (``make idle-power``, r32).
 
 Test
 ----
@@ -153,14 +155,17 @@ The partition is routed and its views are built by ``make views-ch``. Its
 LEF and Liberty are kept under ``views/rrg_channel/``, and sign-off holds
 them to each new build. The partition is not signed off yet: one router
 violation at an SRAM pin and hold at one FF endpoint into one SRAM, by
-0.2 ps, are open (``signoff/pending``). The top is placed, its clock tree
-is built and it routes globally, but it has no detailed route, so:
+0.2 ps, are open (``signoff/pending``). The top is routed (r32), and its
+GDS, LEF, Liberty, netlist, SPEF and SDC are built by ``make views-top``;
+its LEF and Liberty are kept under ``views/dessie_rrg/``. The top is not
+signed off:
 
-* No GDS, LEF, Liberty, netlist, SPEF or SDC of the top is available.
-* The top's scan chain lengths and order are those of the placed
-  database, and may change.
-* The IR maps at the virus load are not made. The partition's own drop
-  is measured on its routed layout with ideal supplies at its pins, and
-  the drop in place is not.
-* The top's size, power and drop figures in the plan are planned or
-  estimated, and none is measured.
+* Setup, hold, slew and the clock's skew and slew at the top miss
+  (``signoff/pending``), so the top's Liberty describes a layout that
+  does not meet 800 MHz yet.
+* ``signoff``'s static drop at the top is 6.2% (VDD) and 6.4% (VSS) of
+  0.7 V at the virus load, against the top's 1.0%: the supply mesh is to
+  be strengthened, and the bump plan above may change with it.
+* The top's scan chain lengths and order may change with the next
+  layout.
+* DRC of the top's GDS has not been run.

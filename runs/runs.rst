@@ -224,6 +224,28 @@ r31   dessie_rrg   8da310d   global      fresh-session     -371.3    -165,955  -
                              route       route of that
                                          database
                                          (scratch)
+r32   rrg_channel  2bfa593   second ECO  stopped: 3 pins   --        --        --    --        --   --
+                             pass        without an
+                                         access point
+                                         (DRT-1231) after
+                                         8 changes
+r32   dessie_rrg   75da3d4   ECO, final, route clean;      -143.3    -19,651   -71.9 14 (ECO)  0    9,322
+                             GDS, views  hold repair on
+                                         estimates, 254
+                                         clock leaves
+                                         split
+r32   dessie_rrg   74b5265   signoff     FAIL: slack,      -1,417.8  -31,980   -71.9 --        --   9,322
+                             without drc electrical,
+                                         clocks, ir 6.2%,
+                                         structure,
+                                         macros, levels;
+                                         LVS, routing,
+                                         gatesim pass
+r32   dessie_rrg   dd07b8c   global      30% of nets by    -16.9     -110      --    0         --   --
+                             route       resistance
+                                         (scratch); write
+                                         data guides
+                                         still M2 to M4
 ===== ============ ========= =========== ================= ========= ========= ===== ========= ==== =========
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/rrg_channel.toml
@@ -246,4 +268,5 @@ Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,
 ``r28_top_route_partition_eco.rst``,
 ``r29_top_fanout_trees_partition_eco_estimate.rst``,
 ``r30_cloned_gate_trees_partition_port_leaves.rst``,
-``r31_top_full_reroute_partition_parallel_port_leaves.rst``.
+``r31_top_full_reroute_partition_parallel_port_leaves.rst``,
+``r32_top_eco_signoff.rst``.

@@ -24,30 +24,35 @@ reads are selected in the channel register blocks, chained along the spine
 and registered there. The partition's RTL changed last at commit
 `f8755f2`, where the root clock gate gets its own force register.
 
-Both levels were built from synthesis on this machine (r30), and the
-partition's routed database was patched by ECOs since (r30, r31).
-`signoff` on the partition's latest layout (flow of `f780bd5`, r31)
-passes 27 checks: DRC, LVS, equivalence, electrical, clocks (port
-register spread 59.7 ps against 62.5, clock slew 49.1 ps against 60), IR,
-power, every gate-level run (BIST included), the mutants and the run
-record among them. Two misses stay open, each of the size that the ECO's
-full route moves from run to run: hold at one FF endpoint by 0.2 ps, and
-one M4 spacing at an SRAM pin. The top routes globally without
-overflow at -26.1 ps of setup on the estimate, but every route after the
-global route's repair read about -370 ps (r31), since the repair took the write data nets out of the
-share that the router assigns by resistance; the top now keeps its first
-route unrepaired and leaves slew to the ECO. Its first detailed route ends at 19 violations; its ECO, GDS,
-views and sign-off are still to come.
+Both levels were built from synthesis on this machine (r30), and both
+routed databases were patched by ECOs since (r30, r31, r32). `signoff`
+on the partition's latest layout (flow of `f780bd5`, r31) passes 27
+checks: DRC, LVS, equivalence, electrical, clocks (port register spread
+59.7 ps against 62.5, clock slew 49.1 ps against 60), IR, power, every
+gate-level run (BIST included), the mutants and the run record among
+them. Two misses stay open, each of the size that the ECO's full route
+moves from run to run: hold at one FF endpoint by 0.2 ps, and one M4
+spacing at an SRAM pin. The top is routed to the end (r32, flow of
+`75da3d4`): its ECO cleared the supply stubs that blocked the north
+partitions' pins and routed clean, and its GDS and views are built.
+`signoff` on it without drc (r32) passes 19 checks, LVS, routing,
+equivalence and all 24 gate-level runs among them, and fails setup
+(-143.3 ps on the register port's write data, and the scan inputs in
+func mode), hold (-71.9 ps), slew, clock skew and slew, IR (6.2% of
+0.7 V against the top's 1.0%), structure, the abstract's obstructions,
+levels and the run record. The project's own in-place IR script reads
+0.96% for the sum at 1.25 times the load; it disagrees with `signoff`
+and is not a sign-off figure (r32).
 Each figure names the run record in `runs/` that made it and the commit
 it ran on.
 
 | Target | Specification | `rrg_channel` | `dessie_rrg` | Source |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.25 ns | setup WNS +37.7 ps, `signoff` on the routed layout (`f780bd5`) | setup WNS -89.0 ps after the clock tree repair, on a scan hop through a lockup latch that the flow times at the core clock (`bbcaa27`); on the global route's estimate before repair -26.1 ps with resistance-aware layer assignment (trial), -441.0 ps without | r31, r30 |
-| Hold at SS and FF | met | `signoff`: met at SS and TT; 1 of 81,211 endpoints at FF by 0.2 ps, into `u_post4/u_mem` (`f780bd5`) | 8,318 hold buffers after the clock tree repair (`bbcaa27`); -32.6 ps at SS and -16.5 ps at FF on the trial route's estimate before repair | r31, r30 |
-| Register latency at SS | within about 100 ps | port registers within 59.7 ps of the mean (480.6 ps at SS), inside the 62.5 ps bound; clock slew 49.1 ps at TT (`signoff`, `f780bd5`) | spine registers 1,062.8 to 1,308.0 ps, partition clock pins 610.3 to 620.7 ps, placement estimate (`bbcaa27`) | r31, r30 |
+| Core clock at SS, 5% OCV | 1.25 ns | setup WNS +37.7 ps, `signoff` on the routed layout (`f780bd5`) | `signoff` on the routed layout: setup -143.3 ps on the register port's write data into `u_reg_file` (418 of 464 endpoints), -1,417.8 ps from `scan_in` into the partitions in func mode (`75da3d4`) | r31, r32 |
+| Hold at SS and FF | met | `signoff`: met at SS and TT; 1 of 81,211 endpoints at FF by 0.2 ps, into `u_post4/u_mem` (`f780bd5`) | `signoff`: -71.9 ps at SS (412 endpoints, partition outputs into the spine), -39.3 ps at FF (577) after the ECO (`75da3d4`) | r31, r32 |
+| Register latency at SS | within about 100 ps | port registers within 59.7 ps of the mean (480.6 ps at SS), inside the 62.5 ps bound; clock slew 49.1 ps at TT (`signoff`, `f780bd5`) | `clk` from 559.5 to 1,377.8 ps; port registers up to 71.9 ps from the mean (bound 62.5), clock slew 115.6 ps at TT on 74 pins (`signoff`, `75da3d4`) | r31, r32 |
 | Constraints, every mode and corner | budgets, 38/8 ps, derates | `signoff --early` PASS (sdc, constrained, exceptions, `d5a63b7`) | `signoff --early` PASS on the netlist | r20, CI |
-| Benches, every run | pass | 13 of 13 items pass (`signoff`, `f780bd5`) | 16 of 16 items pass (`d189e12`) | r31, `make function-top` |
+| Benches, every run | pass | 13 of 13 items pass (`signoff`, `f780bd5`) | 16 of 16 items pass (`signoff`, `75da3d4`) | r31, r32 |
 | Coverage | 90% of lines and branches | 100% and 100% (927 lines, 398 branches), 2 points excluded (`signoff`, `f780bd5`) | 100% and 100% (1,425 lines, 610 branches), 7 exclusions (`d189e12`) | r31, `make function-top` |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`signoff`, `f780bd5`) | 28 of 30, 14 of 20 (`d189e12`) | r31, `make function-top` |
 | Four-state reset | control outputs known | 17 of 17 (`d189e12`) | 8 of 8 (`d189e12`) | `make four-state` |
@@ -58,10 +63,10 @@ it ran on.
 | Die outline | frozen at the RTL freeze | 269.136 x 179.280 um (48,251 um2), 53.0% at synthesis | 1,117.152 x 384.480 um (429,523 um2) | floorplan |
 | Global route | no overflow | none, 30.55% of the derated tracks, with M6 left to the top in a 60 um strip (`b86f8e6`) | none after 20 iterations with resistance-aware layer assignment, 10.37% of the tracks, setup -26.1 ps on the estimate (`f780bd5`); after `repair_design` every route read about -370 ps, and the top now keeps the first route unrepaired (`42ad146`) | r30, r31 |
 | Scan shift | every chain | 4 chains through 19 lockup latches, with the top | 34 of 34 chains, 665 lockup latches, placed database | `make scan-shift-top` |
-| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.7 mW, every pin annotated): 2.18 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins, so 2.73 mV (0.39%) at 1.25 x; the worst lies beside the posterior macros, not at the rotators (`make lane-array-ir`); not yet in place (`f780bd5`) | grid-only trial 0.71% VDD, 0.60% VSS at 1.0 x | r31, r02 |
-| Idle cell power | 15% of full load | 3.14% of the block's virus power (top and eight partitions, clock tree in), on the first pass's clock-tree databases (RTL `26d80b8`) | same figure | `make idle-power` |
-| BIST on the final netlist | pass | the routed netlist passes all 10 `signoff` gate-level runs from every start, BIST included, as does the synthesized one (`f780bd5`) | passes on the RTL | r31 |
-| DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS; routing open on one M4 spacing at `u_post5/u_mem` that the ECO's route left; GDS and views built, LEF and Liberty committed under `views/` and held to the rebuilt ones (`f780bd5`) | not routed to the end | r31, r30 |
+| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.7 mW, every pin annotated): 2.18 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins, so 2.73 mV (0.39%) at 1.25 x; the worst lies beside the posterior macros, not at the rotators (`make lane-array-ir`) (`f780bd5`) | `signoff` ir at 1.0 x (1,127.4 mW), fed at the bumps: 6.20% VDD, 6.39% VSS, against 1.0%; `make ir-in-place` reads 6.75 mV (0.96%) for the worst sum at 1.25 x but takes M8 and M9 at the extraction rules' resistance, and is not a sign-off figure (`75da3d4`) | r31, r32 |
+| Idle cell power | 15% of full load | 2.09% of the block's virus power (13.4 of 639.9 mW at TT, top and eight partitions, clock tree in), routed databases of r31 and r32 | same figure | `make idle-power`, r32 |
+| BIST on the final netlist | pass | the routed netlist passes all 10 `signoff` gate-level runs from every start, BIST included, as does the synthesized one (`f780bd5`) | all 24 `signoff` gate-level runs pass on the routed netlist, BIST included (`75da3d4`) | r31, r32 |
+| DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS; routing open on one M4 spacing at `u_post5/u_mem` that the ECO's route left; GDS and views built, LEF and Liberty committed under `views/` and held to the rebuilt ones (`f780bd5`) | `signoff` LVS, routing, equivalence and rtl PASS; DRC not run yet; GDS and views built, LEF and Liberty committed under `views/dessie_rrg/` and held to the rebuilt ones (`75da3d4`) | r31, r32 |
 
 ## Status
 
@@ -182,6 +187,24 @@ Closed:
   `views/rrg_channel/` (`make commit-views-ch`), each naming its
   generator, and `signoff`'s rebuilt check holds them to every new build.
 
+- The top routed to the end (r32): the ECO removes the top's VDD stubs
+  that started 0.124 um above the north partitions' M5 pins
+  (`flow/common/pin_straps.tcl`), where all 19 violations of the first
+  detailed route lay, renames the tree builder's clock gate copies whose
+  names the parasitics reader could not find, and takes the global route
+  stage's options for its incremental route. Its detailed route ended
+  with no violation in 54 minutes at 12.4 GB; `signoff` passes routing
+  and LVS at the top, and its hand-off LEF and Liberty are committed
+  under `views/dessie_rrg/`.
+- The top's clock-domain crossings are listed (the register port's
+  four-phase crossing, the reset synchronizers), and `signoff`'s
+  crossings check passes 9 of 9; its grid check, fed at the bumps, passes
+  7 of 7 (r32).
+- Idle power (design review C7, r32): on the routed databases of both
+  levels, with the benches' idle and virus runs on the final netlists,
+  the block's standard cells take 2.09% of their virus power when every
+  channel is parked (limit 15%).
+
 Open (each with its figure in `signoff/pending` where `signoff` checks it):
 
 - Partition, on r31's layout (flow `f780bd5`): `signoff` leaves hold at
@@ -191,26 +214,39 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   every net, which moved the hold path after the ECO repaired it against
   40 ps of uncertainty at the SRAMs, and ended on the same marker as r27's
   and r29's detailed routes, where r30's second ECO route had ended clean.
+  A second ECO pass on r31's routed partition (r32), routed
+  incrementally, stopped three times on pins without an access point far
+  from its 8 changes; a second pass with a full route is next.
 - Dangling cells: after the partition's clock tree repair some nets have
   a driver and no load (56 in r24: repair buffers, tie cells and a clock
   leaf buffer whose sinks moved to port-register leaves). The flow does
   not remove them yet; they were not counted again on r27.
-- The top's global route (r30, r31): with resistance-aware layer
-  assignment of the worst 10% of nets the route ends without overflow at
-  -26.1 ps of setup and -32.6 ps of hold on its estimate (the stock
-  assignment read -441.0 ps). Every route after `repair_design` (430
-  buffers for 224 slew misses) read about -370 ps of setup and -340 ps
-  of hold, with the register port's write data back on slow repeater
-  chains: the incremental route (36 minutes, -321.4 ps, after which
-  `repair_timing` did not converge), a full route in the same session
-  (-368.2 ps, 7 gcells over) and one in a fresh session (-371.3 ps). The
-  guides show the write data nets back on M2 to M4 after the repair,
-  outside the 10% that the router assigns by resistance. The top now
-  keeps its first route (`gr_repair 0`, -26.1 ps setup, -32.6 ps hold at
-  SS on the estimate) and leaves the slew misses to the ECO's resizing.
-  Its first detailed route ended at 19 violations (9 shorts, several
-  with VDD, 8 spacings and 2 end-of-line keep-outs) in 53 minutes at
-  8.2 GB; the ECO, GDS and views are still to come.
+- The top, on r32's routed layout (`signoff` without drc; each item in
+  `signoff/pending`):
+  - setup -143.3 ps at SS on the register port's write data into
+    `u_reg_file` (418 of 464 endpoints), whose spine nets the detailed
+    route laid on M4 and below; a global route with 30% of nets assigned
+    by resistance left their guides on M2 to M4 (trial). The scan inputs
+    into the partitions miss by up to 1.4 ns in func mode, since the
+    partition's Liberty keeps its scan input's setup arc.
+  - hold -71.9 ps at SS and -39.3 ps at FF after the ECO, whose repair
+    timed its 254 new clock buffers and edited nets on estimates; a
+    second ECO pass on the routed top's extraction is next.
+  - slew: 45 pins over 320 ps, up to 494.8 ps, on spine nets driven from
+    partition outputs, which the top leaves unbuffered since its global
+    route keeps the first route without `repair_design`.
+  - clocks: port registers up to 71.9 ps from the mean (bound 62.5),
+    clock slew 115.6 ps at TT on 74 pins.
+  - IR: `signoff` gives 6.20% (VDD) and 6.39% (VSS) of 0.7 V at the
+    virus load, fed at the bumps, against the top's 1.0%; the top's M7 to
+    M9 mesh must carry about 1.1 W. `make ir-in-place` reads 0.96% for
+    the worst sum at 1.25 times the load, with M8 and M9 at the
+    extraction rules' resistance where `signoff` takes the kit's sheet
+    resistance; the script is not a sign-off figure until the two agree.
+  - 8 repeaters with an open input (structure), the partition's routed
+    abstract obstructing strips that the clock tree stage's abstract left
+    open (macros), the partition's own misses (levels), no row in the run
+    record, and DRC, not yet run.
 - The top's clock tree repair needs 8,318 hold buffers; most drive scan
   flops' `D` pins inside the spine, from the narrowing units' logic, whose
   registers span about 250 ps of latency on the placement estimate (r30).
@@ -219,9 +255,8 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   clock-to-output arcs as late arcs only (r28).
 - The spine's registers spread over 218 ps at the top, and the spine runs at
   1.15 ns of latency behind the 662 ps trunk (r11).
-- IR in place, idle power and flat timing wait for the routed top. On
-  r30's routed partition, `signoff`'s ir gives its own drop as 2.18 mV
-  (0.31%) with ideal supplies at its M6 pins, at 139.6 mW.
+- Flat timing across the hierarchy, and the requirements' clock gate hot
+  spot and insertion delay risks, were not run on the routed top yet.
 - Mutants that survive the benches (the bars are met). At the top
   (`make function-top` on `d189e12`): 28 of 30 and 14 of 20, with the
   control count on its bar. Survivors: `discard` stuck at 1 (every access
@@ -286,9 +321,11 @@ checkout is reused where it is still current.
 |---|---|
 | `make ci` | Everything above, with a `N passed, N failed` summary |
 | `make place-ch`, `make place-top` | Flow through detailed placement, into `build/` |
-| `make eco-ch`, `make eco-top` | ECO on the routed database: late netlist patch, clock leaves, slew drivers, hold |
+| `make eco-ch`, `make eco-top` | ECO on the routed database: late netlist patch, names, supply stubs at block pins (top), clock leaves, slew drivers, hold |
+| `make eco2-ch` | A second ECO pass on the partition's routed ECO database, routed incrementally (not in the flow's chain) |
 | `make final-ch`, `make final-top` | Flow to the routed database and GDS |
 | `make views-ch`, `make views-top` | Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make commit-views-ch`, `make commit-views-top` | Copy each level's LEF and Liberty under `views/` |
 | `make power-up-ch`, `make power-up-top` | RTL benches from all-zeros and all-ones register state |
 | `make drc-windows-ch` | Each window that `signoff`'s drc marked, checked again from the full GDS with a halo |
 | `make unit-spine` | Unit bench of the spine's narrowing, widening and table transfer |
