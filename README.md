@@ -299,7 +299,8 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   10 steps in 33 minutes (1,975 s). A rehearsal of `8543c88`, beside the
   partition's `signoff` and two global routes of the top, passed 10 of 10
   steps in 19 minutes (1,161 s). A rehearsal of `ca34c5b`, beside two
-  global routes of the top, passed 10 of 10 steps in 17 minutes (993 s).
+  global routes of the top, passed 10 of 10 steps in 17 minutes (993 s). A rehearsal of `bf510bf`,
+  beside the top's drc run, passed 10 of 10 steps in 18 minutes (1,104 s).
 
 ## Building and testing
 
