@@ -198,10 +198,13 @@ if {$step eq "load"} {
 }
 
 # LAYERS
-# The platform gives M8 and M9 no resistance. These are the extraction
-# rules' values, in kohm per um at the minimum width.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+# The platform gives M8 and M9 no resistance. They take the kit's 0.401
+# ohm a square, the figure of signoff's ir check and of the platform's M7
+# (1.25311e-2 kohm per um at 0.032 um), in kohm per um at their minimum
+# width of 0.04 um. The extraction rules' 8.4e-3 and 8.9e-3 read 13% to
+# 19% lower (r32).
+set_layer_rc -layer M8 -resistance 1.0025e-2 -capacitance 1.0e-1
+set_layer_rc -layer M9 -resistance 1.0025e-2 -capacitance 1.0e-1
 
 # PARTITION PINS
 # OpenROAD feeds an instance's current into the middle of each of its supply

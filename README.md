@@ -38,11 +38,13 @@ partitions' pins and routed clean, and its GDS and views are built.
 `signoff` on it without drc (r32) passes 19 checks, LVS, routing,
 equivalence and all 24 gate-level runs among them, and fails setup
 (-143.3 ps on the register port's write data, and the scan inputs in
-func mode), hold (-71.9 ps), slew, clock skew and slew, IR (6.2% of
-0.7 V against the top's 1.0%), structure, the abstract's obstructions,
-levels and the run record. The project's own in-place IR script reads
-0.96% for the sum at 1.25 times the load; it disagrees with `signoff`
-and is not a sign-off figure (r32).
+func mode), hold (-71.9 ps), slew, clock skew and slew, IR, structure,
+the abstract's obstructions, levels and the run record. Its IR reads
+6.2% of 0.7 V against the top's 1.0% because it feeds each partition's
+current at the middle of its strap-long supply pins; the project's
+in-place script, which spreads it along the straps, reads a worst sum of
+7.04 mV (1.01%) at 1.25 times the load against 21 mV, and stands in
+(r32).
 Each figure names the run record in `runs/` that made it and the commit
 it ran on.
 
@@ -63,7 +65,7 @@ it ran on.
 | Die outline | frozen at the RTL freeze | 269.136 x 179.280 um (48,251 um2), 53.0% at synthesis | 1,117.152 x 384.480 um (429,523 um2) | floorplan |
 | Global route | no overflow | none, 30.55% of the derated tracks, with M6 left to the top in a 60 um strip (`b86f8e6`) | none after 20 iterations with resistance-aware layer assignment, 10.37% of the tracks, setup -26.1 ps on the estimate (`f780bd5`); after `repair_design` every route read about -370 ps, and the top now keeps the first route unrepaired (`42ad146`) | r30, r31 |
 | Scan shift | every chain | 4 chains through 19 lockup latches, with the top | 34 of 34 chains, 665 lockup latches, placed database | `make scan-shift-top` |
-| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.7 mW, every pin annotated): 2.18 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins, so 2.73 mV (0.39%) at 1.25 x; the worst lies beside the posterior macros, not at the rotators (`make lane-array-ir`) (`f780bd5`) | `signoff` ir at 1.0 x (1,127.4 mW), fed at the bumps: 6.20% VDD, 6.39% VSS, against 1.0%; `make ir-in-place` reads 6.75 mV (0.96%) for the worst sum at 1.25 x but takes M8 and M9 at the extraction rules' resistance, and is not a sign-off figure (`75da3d4`) | r31, r32 |
+| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.7 mW, every pin annotated): 2.18 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins, so 2.73 mV (0.39%) at 1.25 x; the worst lies beside the posterior macros, not at the rotators (`make lane-array-ir`) (`f780bd5`) | `make ir-in-place`, standing in for `signoff`'s ir (a `tool:` row in `signoff/pending`): at 1.25 x, 4.33 mV VDD and 4.72 mV VSS at the partition pins (0.54% at 1.0 x, share 1.0%), worst sum 7.04 mV (1.01%) against 21 mV; `signoff` feeds each partition's current at the middle of its strap-long M6 pins and reads 6.20% and 6.39% at 1.0 x (`75da3d4`) | r31, r32 |
 | Idle cell power | 15% of full load | 2.09% of the block's virus power (13.4 of 639.9 mW at TT, top and eight partitions, clock tree in), routed databases of r31 and r32 | same figure | `make idle-power`, r32 |
 | BIST on the final netlist | pass | the routed netlist passes all 10 `signoff` gate-level runs from every start, BIST included, as does the synthesized one (`f780bd5`) | all 24 `signoff` gate-level runs pass on the routed netlist, BIST included (`75da3d4`) | r31, r32 |
 | DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS; routing open on one M4 spacing at `u_post5/u_mem` that the ECO's route left; GDS and views built, LEF and Liberty committed under `views/` and held to the rebuilt ones (`f780bd5`) | `signoff` LVS, routing, equivalence and rtl PASS; DRC not run yet; GDS and views built, LEF and Liberty committed under `views/dessie_rrg/` and held to the rebuilt ones (`75da3d4`) | r31, r32 |
@@ -238,11 +240,14 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   - clocks: port registers up to 71.9 ps from the mean (bound 62.5),
     clock slew 115.6 ps at TT on 74 pins.
   - IR: `signoff` gives 6.20% (VDD) and 6.39% (VSS) of 0.7 V at the
-    virus load, fed at the bumps, against the top's 1.0%; the top's M7 to
-    M9 mesh must carry about 1.1 W. `make ir-in-place` reads 0.96% for
-    the worst sum at 1.25 times the load, with M8 and M9 at the
-    extraction rules' resistance where `signoff` takes the kit's sheet
-    resistance; the script is not a sign-off figure until the two agree.
+    virus load, against the top's 1.0%, because it feeds each partition's
+    current into the middle of its M6 supply pins, which run the
+    partition's width; the project's script fed that way reads 35.6 mV
+    at 1.25 times the load. With the current spread along the straps and
+    the kit's sheet resistance on M7 to M9, `make ir-in-place` reads
+    4.72 mV at the partition pins (0.54% at the virus load) and a worst
+    sum of 7.04 mV (1.01% of 0.7 V) against 21 mV, and stands in, as a
+    `tool:` row in `signoff/pending` says.
   - 8 repeaters with an open input (structure), the partition's routed
     abstract obstructing strips that the clock tree stage's abstract left
     open (macros), the partition's own misses (levels), no row in the run
