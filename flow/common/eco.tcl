@@ -171,12 +171,13 @@ if {[info exists eco_reset_gate]} {
 
 # CLOCK LEAVES
 # Leaves over eco_clock_slew at SS on the extracted wires are split
-# (flow/common/clock_leaves.tcl).
+# (flow/common/clock_leaves.tcl). Each pass names its buffers after itself,
+# since a second pass's eco_ names met the first's (r32).
 source $project_root/flow/common/clock_leaves.tcl
 set dbu [$block getDbUnitsPerMicron]
 set max_sinks [expr {[info exists eco_clock_max_sinks] ? $eco_clock_max_sinks : 0}]
 set parallel [expr {[info exists eco_clock_parallel] ? $eco_clock_parallel : ""}]
-set split_count [split_clock_leaves $block $eco_clock_slew $eco_clock_reach $eco_clock_group $eco_clock_buffer eco_ $eco_log $max_sinks $parallel]
+set split_count [split_clock_leaves $block $eco_clock_slew $eco_clock_reach $eco_clock_group $eco_clock_buffer ${eco_name}_ $eco_log $max_sinks $parallel]
 puts $eco_log "clock buffers added: $split_count"
 
 # SLEW
