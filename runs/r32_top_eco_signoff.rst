@@ -234,3 +234,21 @@ Also in this run
 Open after this run: the partition's hold and spacing (r31), and at the
 top setup, hold, slew, clock skew and slew, the open repeater inputs,
 the abstract's obstructions, IR and DRC (``signoff/pending``).
+
+Top: a second ECO pass
+----------------------
+
+After the landing of this run's figures, the ECO's second pass
+(``ECO_PASS=2``) ran on the top's routed ECO database, timed on its own
+extraction (``12_eco.spef``), outside the flow's chain. Its first
+attempt stopped in the clock leaf split (``invalid command name
+"NULL"``): the new buffers took the first pass's names
+(``eco_clkbuf_0`` on), and each pass now names them after itself
+(``59cf582``). The second attempt split 57 more clock leaves (153
+buffers; the slew of leaves split by the first pass, on their routed
+wires), resized 17 drivers, and repaired hold at 1,281 endpoints
+(-92.2 ps at SS and -72.6 ps at FF after its edits, on estimates for the
+edited nets); its incremental global route ended 5 gcells over, and its
+detailed route went 50,470, 6,441 and 4,252 violations in its first
+three passes. It was still routing when this record was written; its
+result is not part of this run.
