@@ -250,5 +250,10 @@ wires), resized 17 drivers, and repaired hold at 1,281 endpoints
 (-92.2 ps at SS and -72.6 ps at FF after its edits, on estimates for the
 edited nets); its incremental global route ended 5 gcells over, and its
 detailed route went 50,470, 6,441 and 4,252 violations in its first
-three passes. It was still routing when this record was written; its
-result is not part of this run.
+three passes, then to 0 after 18 passes in 61 minutes at 13.4 GB. The
+final stage on it (scratch folder, ``FINAL_SOURCE=12_eco2``) reads worse
+than the first pass: setup -169.0 ps (TNS -25.53 ns), hold -83.7 ps at
+SS and -54.6 ps at FF (TNS -6.53 ns), 31 slew pins. A second pass that
+splits clock leaves again and repairs hold on estimates does not
+converge; the flow keeps the first pass, and ``signoff`` was not run on
+the second.

@@ -233,8 +233,8 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
     partition's Liberty keeps its scan input's setup arc.
   - hold -71.9 ps at SS and -39.3 ps at FF after the ECO, whose repair
     timed its 254 new clock buffers and edited nets on estimates; a
-    second ECO pass on the routed top's extraction was routing at the
-    last commit (r32).
+    second ECO pass on the routed top's extraction routed clean but read
+    worse (hold -83.7 ps, setup -169.0 ps on the flow's report, r32).
   - slew: 45 pins over 320 ps, up to 494.8 ps, on spine nets driven from
     partition outputs, which the top leaves unbuffered since its global
     route keeps the first route without `repair_design`.
