@@ -105,9 +105,12 @@ Pins
 Supply
 ------
 
-The block is fed from bumps at 50 um pitch over its whole area, VDD and VSS
-alternating in a checkerboard, 88 of each. The bump map and the grid below
-them are in the plan (Supply grid). Signals use M1 to M7, and M8 and M9 form
+The block is fed from an array of 22 x 7 bumps at 50 um pitch, centred on
+the die, VDD and VSS alternating in a checkerboard, 77 of each. Bump column
+``i`` lies at ``x = 33.576 + 50i`` um (``i`` = 0 to 21) and row ``j`` at
+``y = 42.24 + 50j`` um (``j`` = 0 to 6), and a bump is VDD when ``i + j`` is
+even. The pads are 16 um wide and land on M9, which is cut under each bump
+column into one segment per bump (plan, Supply grid). Signals use M1 to M7, and M8 and M9 form
 the block's supply mesh, so nothing of the chip may route over the block.
 
 The block's static IR limit is 3% of 0.7 V per rail at 1.25 times the
@@ -116,8 +119,10 @@ it out as 1.0% at the top and 1.4% in the partitions at the virus load. The
 drop in the package and the bumps is outside that limit. The block draws
 1,127.4 mW at the virus load in ``signoff``'s power check of the routed
 top (r32), each partition at its own run's 139.7 mW, which rests partly on
-the SRAMs' typical-only models; parked with the root clock running, its
-standard cells take 13.4 mW at TT (``make idle-power``, r32).
+the SRAMs' typical-only models. That is 1.61 A at 0.7 V, about 21 mA through
+each bump of a rail (26 mA at 1.25 times the load). Parked with the root
+clock running, its standard cells take 13.4 mW at TT (``make idle-power``,
+r32).
 
 Test
 ----
@@ -147,6 +152,9 @@ Memory BIST runs at speed on all 96 macros:
 4. Read ``mbist_fail``. It is 1 if any macro failed.
 
 The macro contents are lost. BIST must pass on the final netlist.
+Registers can be read and written during BIST, with ``CTRL.run`` at 0. When
+``mbist_en`` falls the partitions start as after a reset, and traffic may
+follow without a core reset.
 
 Not yet delivered
 -----------------

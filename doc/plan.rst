@@ -185,12 +185,15 @@ Item                                         Cycles
 ============================================ ==============
 Ten iterations                               10,880
 Write-back of the last layer after them      127
-Load of the next codeword                    128
-Codeword period                              about 11,140
+Output, with the next codeword's load        512
+beside it
+Codeword period                              about 11,520
 ============================================ ==============
 
-At 1.25 ns a cycle that is 13.9 us for 8,192 codeword bits, or 0.59 Gb/s per
-channel and 4.7 Gb/s for the block. The specification's goal scales the
+The output and the load beside it take 512 cycles, because the spine carries
+each decoded word in four narrowed beats (see Top). At 1.25 ns a cycle the period
+is 14.4 us for 8,192 codeword bits, or 0.57 Gb/s per channel and 4.55 Gb/s
+for the block. A ten-iteration run gives 11,513 cycles at the ports. The specification's goal scales the
 iteration to 64 lanes: 1,088 x 32 / 64 = 544 cycles, within its 576. The
 virus run checks ``sp_stat_iter_cycles`` (1,088) against the decode latency
 that it measures at the ports.
@@ -676,20 +679,24 @@ planned at 8 um for a VDD and VSS pair and is set by the IR trial. M6 joins
 M7 through vias at a 0.078 um cut pitch and M8 joins M9 at 0.114 um, because
 the default pitches break the V6 spacing and the GDS wire rules.
 
-Bump column ``i`` lies at ``x = 25 + 50i`` um (``i`` = 0 to 21) and row ``j``
-at ``y = 25 + 50j`` um (``j`` = 0 to 7). A bump is VDD when ``i + j`` is even
-and VSS otherwise, 88 of each. The bumps land on M9. A continuous M9 strap
+The bumps form an array of 22 columns by 7 rows centred on the die. Bump
+column ``i`` lies at ``x = 33.576 + 50i`` um (``i`` = 0 to 21) and row ``j`` at
+``y = 42.24 + 50j`` um (``j`` = 0 to 6). A bump is VDD when ``i + j`` is even
+and VSS otherwise, 77 of each, and each pad is 16 um wide. The bumps land on M9. A continuous M9 strap
 under a bump column would touch bumps of both rails, so under each bump
 column M9 is cut into one segment per bump, on that bump's rail, and each
 segment is joined to the M8 straps of the same rail. Elsewhere the M9 straps
 run the full height of the die.
 
-The partition pitch of 267 um is not a multiple of the bump pitch, so bump
-columns can pass over the posterior macros of only three partitions in a row.
-With the margins above they cross those of ``u_ch0``, ``u_ch1`` and ``u_ch3``
-(and ``u_ch4``, ``u_ch5`` and ``u_ch7``), while the nearest column to those of
-``u_ch2`` and ``u_ch6`` is 14 um away. The IR trial reports those two
-partitions separately.
+The partition pitch of 281.088 um is not a multiple of the bump pitch, so
+the bump columns fall differently on each column of partitions. No column's
+centre line crosses a posterior macro. The pads of the columns at
+``x`` = 33.576, 283.576 and 583.576 um overlap the posterior macros of
+``u_ch0``, ``u_ch1`` and ``u_ch2`` (and ``u_ch4``, ``u_ch5`` and ``u_ch6``),
+whose edges lie 3.6, 0.8 and 0.2 um from those centre lines. The column
+nearest the posterior macros of ``u_ch3`` and ``u_ch7`` passes 10.3 um
+away, outside its pad, so the IR analysis reports those two partitions
+separately.
 
 A grid-only IR trial at the estimated virus power is run on the first
 floorplan, before the die is fixed. Its result is not yet recorded.
@@ -766,8 +773,8 @@ Figure                       64 lanes       32 lanes
 ============================ ============== ==============
 Layer period                 72             136
 Iteration                    576            1,088
-Codeword period              about 5,950    about 11,140
-Throughput per channel       1.10 Gb/s      0.59 Gb/s
+Codeword period              about 6,340    about 11,520
+Throughput per channel       1.03 Gb/s      0.57 Gb/s
 ============================ ============== ==============
 
 At 32 lanes each posterior word serves two cycles and the macros keep their
@@ -791,7 +798,7 @@ Top cells                    about 12 mW (scaled from the partition by
 Block                        about 0.6 W
 ============================ ============================================
 
-At 0.7 V the block draws about 0.85 A, about 10 mA through each of the 88
+At 0.7 V the block draws about 0.85 A, about 11 mA through each of the 77
 bumps of each rail.
 
 IR drop
