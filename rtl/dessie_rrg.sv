@@ -209,9 +209,9 @@ module dessie_rrg
   logic [10:0]                              fit_weight;
   logic [CHANNELS-1:0]                      update_valid;
   logic [CHANNELS-1:0][1:0]                 update_table;
-  logic [CHANNELS-1:0][2:0]                 update_entry;
-  logic [CHANNELS-1:0][3:0]                 update_magnitude;
-  logic [CHANNELS-1:0]                      update_invert;
+  logic [CHANNELS-1:0][7:0]                 update_mask;
+  logic [CHANNELS-1:0][7:0][3:0]            update_magnitude;
+  logic [CHANNELS-1:0][7:0]                 update_invert;
 
   // HUB AND REGISTER PORT RESETS
   // In test mode the synchronizers are bypassed so that scan controls the
@@ -848,7 +848,7 @@ module dessie_rrg
     .bin_errors       (hub_bin_errors),
     .update_valid     (update_valid),
     .update_table     (update_table),
-    .update_entry     (update_entry),
+    .update_mask      (update_mask),
     .update_magnitude (update_magnitude),
     .update_invert    (update_invert),
     .fit_select       (fit_channel_select),
@@ -883,6 +883,7 @@ module dessie_rrg
     rrg_table_refresh u_table_refresh (
       .clk              (clk),
       .rst_n            (hub_reset_n),
+      .scan_en          (scan_en),
       .enable           (refresh[channel]),
       .table_select     (table_select[channel]),
       .bin_valid        (hub_bin_valid[channel]),
@@ -892,7 +893,7 @@ module dessie_rrg
       .bin_ok           (hub_bin_ok[channel]),
       .update_valid     (update_valid[channel]),
       .update_table     (update_table[channel]),
-      .update_entry     (update_entry[channel]),
+      .update_mask      (update_mask[channel]),
       .update_magnitude (update_magnitude[channel]),
       .update_invert    (update_invert[channel])
     );

@@ -42,9 +42,9 @@ module rrg_sp_channel_regs
   input  logic [9:0]                    bin_errors,
   input  logic                          update_valid,
   input  logic [1:0]                    update_table,
-  input  logic [2:0]                    update_entry,
-  input  logic [3:0]                    update_magnitude,
-  input  logic                          update_invert,
+  input  logic [7:0]                    update_mask,
+  input  logic [7:0][3:0]               update_magnitude,
+  input  logic [7:0]                    update_invert,
   input  logic                          fit_select,       // fit has taken this channel
   input  logic [READS_MAX-1:0]          fit_index_select,
   input  logic [10:0]                   fit_weight_in,
@@ -165,8 +165,9 @@ module rrg_sp_channel_regs
   end
 
   // CH_TBL
-  // A register write and a refresh of an entry in the same half meet here.
-  // The write takes the whole half and the refresh of that entry is lost.
+  // A refresh writes every entry of its report in one cycle. A register
+  // write to a half in that cycle takes the whole half, and the other half
+  // still takes the refresh.
   logic [3:0][7:0][4:0] table_entry;
 
   for (genvar table_index = 0; table_index < 4; table_index++) begin : g_table
@@ -177,7 +178,7 @@ module rrg_sp_channel_regs
       logic [4:0] value;
 
       assign write_hit = write_select && offset_select[OFFSET_TABLE + 2 * table_index + entry / 4];
-      assign refresh_hit = update_valid && (update_table == 2'(table_index)) && (update_entry == 3'(entry));
+      assign refresh_hit = update_valid && (update_table == 2'(table_index)) && update_mask[entry];
 
       rrg_clock_gate u_gate (
         .clk     (clk),
@@ -192,7 +193,7 @@ module rrg_sp_channel_regs
         end else if (write_hit) begin
           value <= wdata[8 * (entry % 4) +: 5];
         end else begin
-          value <= {value[4] ^ update_invert, update_magnitude};
+          value <= {value[4] ^ update_invert[entry], update_magnitude[entry]};
         end
       end
 

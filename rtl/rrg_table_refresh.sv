@@ -1,19 +1,20 @@
 // LLR table refresh of one channel from its bin statistics.
 module rrg_table_refresh (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       enable,
-  input  logic [1:0] table_select,
-  input  logic       bin_valid,
-  input  logic [2:0] bin_index,
-  input  logic [9:0] bin_total,
-  input  logic [9:0] bin_errors,
-  input  logic       bin_ok,
-  output logic       update_valid,
-  output logic [1:0] update_table,
-  output logic [2:0] update_entry,
-  output logic [3:0] update_magnitude,
-  output logic       update_invert
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            enable,
+  input  logic [1:0]      table_select,
+  input  logic            bin_valid,
+  input  logic [2:0]      bin_index,
+  input  logic [9:0]      bin_total,
+  input  logic [9:0]      bin_errors,
+  input  logic            bin_ok,
+  output logic            update_valid,
+  output logic [1:0]      update_table,
+  output logic [7:0]      update_mask,
+  output logic [7:0][3:0] update_magnitude,
+  output logic [7:0]      update_invert
 );
 
   // L(x) = 8n + T[f], n the leading one of x and f the three bits below it
@@ -43,10 +44,36 @@ module rrg_table_refresh (
     return {position, table_value};
   endfunction
 
+  // REPORT
+  // CH_CFG is taken with bin 0 and held until the report's one write. The
+  // partition sends its next report only after a whole codeword's output,
+  // so the hold never meets the next bin 0.
+  logic       first_bin;
+  logic       report_enable;
+  logic [1:0] report_table;
+
+  assign first_bin = bin_valid && (bin_index == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_enable <= 1'b0;
+    end else if (first_bin) begin
+      report_enable <= enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_bin) begin
+      report_table <= table_select;
+    end
+  end
+
+  assign update_table = report_table;
+
   // COUNTS
   logic        counts_valid;
-  logic [1:0]  counts_table;
-  logic [2:0]  counts_entry;
+  logic        counts_last;
+  logic        counts_refresh;
   logic [10:0] correct_plus_one;
   logic [10:0] errors_plus_one;
 
@@ -54,21 +81,21 @@ module rrg_table_refresh (
     if (!rst_n) begin
       counts_valid <= 1'b0;
     end else begin
-      counts_valid <= bin_valid && bin_ok && enable && (bin_total >= 10'd16);
+      counts_valid <= bin_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    counts_table <= table_select;
-    counts_entry <= bin_index;
+    counts_last <= bin_index == 3'd7;
+    counts_refresh <= bin_ok && (bin_total >= 10'd16);
     correct_plus_one <= {1'b0, bin_total - bin_errors} + 11'd1;
     errors_plus_one <= {1'b0, bin_errors} + 11'd1;
   end
 
   // LOG CODES
   logic       logs_valid;
-  logic [1:0] logs_table;
-  logic [2:0] logs_entry;
+  logic       logs_last;
+  logic       logs_refresh;
   logic [6:0] log_correct;
   logic [6:0] log_errors;
 
@@ -81,16 +108,16 @@ module rrg_table_refresh (
   end
 
   always_ff @(posedge clk) begin
-    logs_table <= counts_table;
-    logs_entry <= counts_entry;
+    logs_last <= counts_last;
+    logs_refresh <= counts_refresh;
     log_correct <= log_code(correct_plus_one);
     log_errors <= log_code(errors_plus_one);
   end
 
   // DIFFERENCE OF THE LOG CODES
   logic       difference_valid;
-  logic [1:0] difference_table;
-  logic [2:0] difference_entry;
+  logic       difference_last;
+  logic       difference_refresh;
   logic [6:0] difference_magnitude;
   logic       difference_negative;
 
@@ -103,8 +130,8 @@ module rrg_table_refresh (
   end
 
   always_ff @(posedge clk) begin
-    difference_table <= logs_table;
-    difference_entry <= logs_entry;
+    difference_last <= logs_last;
+    difference_refresh <= logs_refresh;
     difference_negative <= log_correct < log_errors;
     difference_magnitude <= (log_correct < log_errors) ? log_errors - log_correct : log_correct - log_errors;
   end
@@ -115,19 +142,39 @@ module rrg_table_refresh (
 
   assign scaled = ({3'b000, difference_magnitude} << 3) + ({3'b000, difference_magnitude} << 1) + {3'b000, difference_magnitude} + 10'd32;
 
+  // ENTRIES OF THE REPORT
+  // Bins arrive in order on consecutive cycles and shift in from entry 7,
+  // so after bin 7 every entry sits at its own index.
+  logic entries_clk;
+
+  rrg_clock_gate u_entries_gate (
+    .clk     (clk),
+    .enable  (difference_valid),
+    .test_en (scan_en),
+    .gclk    (entries_clk)
+  );
+
+  always_ff @(posedge entries_clk) begin
+    update_mask <= {difference_refresh, update_mask[7:1]};
+    update_magnitude <= {4'(scaled >> 6), update_magnitude[7:1]};
+    update_invert <= {difference_negative, update_invert[7:1]};
+  end
+
+  // ONE WRITE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
     end else begin
-      update_valid <= difference_valid;
+      update_valid <= difference_valid && difference_last && report_enable;
     end
   end
 
+  // CHECKS
   always_ff @(posedge clk) begin
-    update_table <= difference_table;
-    update_entry <= difference_entry;
-    update_magnitude <= 4'(scaled >> 6);
-    update_invert <= difference_negative;
+    if (rst_n) begin
+      assert (!(first_bin && (counts_valid || logs_valid || difference_valid)))
+        else $error("bin report started while the last one is still being refreshed");
+    end
   end
 
 endmodule
