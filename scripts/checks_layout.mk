@@ -67,3 +67,39 @@ flat-timing:
 	  done; \
 	done; \
 	exit $$failed
+
+# CLOCK ALIGNMENT
+# Mean clock arrival of the spine's registers against the partitions' port
+# registers, at SS and at FF, one corner a session, on the clock tree
+# stage's databases by default. The two must track: the spine's offset from
+# the partitions may differ between the corners by ALIGN_TRACKING ps at most.
+ALIGN_CH_DB ?= $(CHECKS_BUILD)/rrg_channel/9_cts.odb
+ALIGN_TOP_DB ?= $(CHECKS_BUILD)/dessie_rrg/9_cts.odb
+ALIGN_PARTITION_VIEWS ?= $(CHECKS_BUILD)/rrg_channel/views_cts
+ALIGN_OUT ?= $(CHECKS_BUILD)/clock_alignment
+ALIGN_TRACKING ?= 10
+ALIGN_THREADS ?= 4
+
+.PHONY: clock-alignment
+clock-alignment:
+	rm -rf $(ALIGN_OUT)
+	mkdir -p $(ALIGN_OUT)
+	for corner in SS FF; do \
+	  cd $(CHECKS_ROOT) && PROJECT_ROOT=$(CHECKS_ROOT) FLOW_HOME=$(FLOW_HOME) DESIGN=rrg_channel BUILD_DIR=$(ALIGN_OUT) \
+	    THREADS=$(ALIGN_THREADS) ALIGN_CORNER=$$corner ALIGN_SOURCE=$(ALIGN_CH_DB) ALIGN_RESULT=$(ALIGN_OUT)/partition_$$corner.txt \
+	    $(OPENROAD) -no_init -exit scripts/clock_alignment.tcl > $(ALIGN_OUT)/partition_$$corner.log 2>&1 || { tail -5 $(ALIGN_OUT)/partition_$$corner.log; exit 1; }; \
+	done
+	cat $(ALIGN_OUT)/partition_SS.txt $(ALIGN_OUT)/partition_FF.txt > $(ALIGN_OUT)/partition.txt
+	for corner in SS FF; do \
+	  cd $(CHECKS_ROOT) && PROJECT_ROOT=$(CHECKS_ROOT) FLOW_HOME=$(FLOW_HOME) DESIGN=dessie_rrg BUILD_DIR=$(ALIGN_OUT) \
+	    THREADS=$(ALIGN_THREADS) PARTITION_VIEWS=$(ALIGN_PARTITION_VIEWS) ALIGN_CORNER=$$corner ALIGN_SOURCE=$(ALIGN_TOP_DB) \
+	    ALIGN_PARTITION=$(ALIGN_OUT)/partition.txt ALIGN_RESULT=$(ALIGN_OUT)/top_$$corner.txt \
+	    $(OPENROAD) -no_init -exit scripts/clock_alignment.tcl > $(ALIGN_OUT)/top_$$corner.log 2>&1 || { tail -5 $(ALIGN_OUT)/top_$$corner.log; exit 1; }; \
+	done
+	cat $(ALIGN_OUT)/partition.txt $(ALIGN_OUT)/top_SS.txt $(ALIGN_OUT)/top_FF.txt
+	@awk -v bound=$(ALIGN_TRACKING) '$$1 == "corner" { offset[$$2] = $$12; seen++ } \
+	  END { if (seen != 2 || !("SS" in offset) || !("FF" in offset)) { print "clock-alignment: FAIL, a corner is missing"; exit 1 } \
+	    drift = offset["FF"] - offset["SS"]; \
+	    verdict = (drift <= bound && drift >= -bound) ? "PASS" : "FAIL"; \
+	    printf "clock-alignment: %s, spine - partition port registers %.1f ps at SS, %.1f ps at FF (drift %.1f, bound %s)\n", verdict, offset["SS"], offset["FF"], drift, bound; \
+	    exit verdict != "PASS" }' $(ALIGN_OUT)/top_SS.txt $(ALIGN_OUT)/top_FF.txt

@@ -19,7 +19,10 @@ set trunk_spacing 120.0
 set trunk_buffer_master BUFx16f_ASAP7_75t_L
 set other_clock_ports {cfg_clk}
 set branch_buffer BUFx12_ASAP7_75t_L
-set delay_buffer BUFx2_ASAP7_75t_R
+# The delay chains are LVT like the partition's tree. RVT delay falls more
+# from SS to FF, so RVT chains balanced at SS clock the spine early against
+# the partitions at FF.
+set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 26.5
 set clock_balance_window 10
 set trim_delay_chains 0
