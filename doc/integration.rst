@@ -20,12 +20,19 @@ View              ``rrg_channel``   ``dessie_rrg``    Notes
 ================= ================= ================= ======================================
 GDS               Yes               Yes               The top's includes the partitions
 LEF               Yes               Yes               Abstract with pins and obstructions
-Liberty           SS, TT, FF        SS, TT, FF        Timing models of the routed design
+Liberty           SS, TT, FF        SS, TT, FF        Timing models of the routed design,
+                                                      written under func mode's constraints
 Netlist           Yes               Yes               Final Verilog, with the scan chains
 SPEF              Yes               Yes               One RC set, as the kit has one
 SDC               func, shift,      func, shift,      One file for each mode
-                  mbist             mbist
+                  mbist             mbist             (``NAME_MODE.sdc``), written from
+                                                      that mode's constraint files
 ================= ================= ================= ======================================
+
+Each SDC is read into a fresh timing session on the final netlist when the
+views are built, and must match every object that it names. The Liberty
+models keep the setup and hold arcs of ``scan_in`` in func mode, because the
+scan flop's arcs on its scan input carry no condition on its scan enable.
 
 The Liberty corners are those of the kit:
 

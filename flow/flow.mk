@@ -81,8 +81,8 @@ $(eval $(call content_stamp,ch_global_route,$(CH_TCL) flow/$(CH)/route_settings.
 $(eval $(call content_stamp,ch_detail_route,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/detail_route.tcl))
 $(eval $(call content_stamp,ch_eco,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/$(CH)/eco_settings.tcl flow/common/eco.tcl flow/common/clock_leaves.tcl))
 $(eval $(call content_stamp,ch_final,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/final.tcl))
-$(eval $(call content_stamp,ch_views,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/views.tcl constraints/$(CH).sdc))
-$(eval $(call content_stamp,top_views,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/views.tcl constraints/$(TOP).sdc))
+$(eval $(call content_stamp,ch_views,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/views.tcl scripts/check_view_sdc.tcl $(wildcard $(PROJECT_ROOT)/constraints/$(CH)*.sdc)))
+$(eval $(call content_stamp,top_views,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/views.tcl scripts/check_view_sdc.tcl $(wildcard $(PROJECT_ROOT)/constraints/$(TOP)*.sdc)))
 $(eval $(call content_stamp,top_synth,$(TOP_RTL) flow/$(TOP)/config.mk))
 $(eval $(call content_stamp,top_floorplan,$(TOP_TCL) flow/$(TOP)/floorplan.tcl))
 $(eval $(call content_stamp,top_pins,$(TOP_TCL) flow/$(TOP)/pins.tcl))
@@ -188,6 +188,49 @@ $(CH_BUILD)/final.gds: $(CH_BUILD)/13_final.odb
 	$(call gds,$(CH_BUILD),$(CH),$(MACRO_LEFS),)
 
 # VIEWS
+# The hand-off views: Liberty at each corner and the LEF, netlist and SPEF
+# under the func mode's constraints, and the SDC of each mode, written from
+# that mode's files. Each written SDC is then read into a fresh timing
+# session on the written netlist, where it must match every object it names.
+VIEW_MODES = func shift mbist
+define hand_off_views
+	$(call stage,$(1),$(2),flow/common/views.tcl,views_slow,VIEW_STAGE=final VIEW_CORNER=SS VIEW_MODE=func VIEW_SOURCE=$(3))
+	$(call stage,$(1),$(2),flow/common/views.tcl,views_typical,VIEW_STAGE=final VIEW_CORNER=TT VIEW_MODE=func VIEW_SOURCE=$(3))
+	$(call stage,$(1),$(2),flow/common/views.tcl,views_fast,VIEW_STAGE=final VIEW_CORNER=FF VIEW_MODE=func VIEW_SOURCE=$(3))
+	$(foreach mode,$(filter-out func,$(VIEW_MODES)),$(call stage,$(1),$(2),flow/common/views.tcl,views_$(mode)_sdc,VIEW_STAGE=final VIEW_CORNER=SS VIEW_MODE=$(mode) VIEW_SDC_ONLY=1 VIEW_SOURCE=$(3))
+	)
+	$(call check_view_sdcs,$(1),$(2)/views)
+endef
+
+# One SDC: design, views folder, SDC, log. A run passes only with the
+# script's last line and no unmatched object or error in its log. The
+# physical-only cells have no Liberty and link as black boxes.
+PHYSICAL_ONLY = module (TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* not found
+define check_view_sdc
+	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) DESIGN=$(1) VIEW_DIR=$(2) VIEW_SDC=$(3) \
+	  $(if $(filter $(TOP),$(1)),PARTITION_VIEWS=$(CH_VIEWS)) sta -no_init -no_splash -exit scripts/check_view_sdc.tcl > $(4) 2>&1; \
+	  if grep -q '^check_view_sdc: .* read$$' $(4) \
+	    && ! grep -vE '$(PHYSICAL_ONLY)' $(4) | grep -qiE '(not found|no valid objects|^error|unknown)'; then \
+	    echo "view SDC $(3): pass"; else echo "view SDC $(3): FAIL"; grep -iE 'warning|error' $(4) | head -5; exit 1; fi
+endef
+
+# Each mode's SDC of one level, then a copy of the func SDC with one pin
+# that the netlist lacks, which the check must refuse.
+define check_view_sdcs
+	mkdir -p $(2)/sdc_check
+	$(foreach mode,$(VIEW_MODES),$(call check_view_sdc,$(1),$(2),$(2)/$(1)_$(mode).sdc,$(2)/sdc_check/$(mode).log)
+	)
+	{ cat $(2)/$(1)_func.sdc; echo 'set_false_path -to [get_pins no_such_cell/D]'; } > $(2)/sdc_check/unmatched.sdc
+	if ( $(call check_view_sdc,$(1),$(2),$(2)/sdc_check/unmatched.sdc,$(2)/sdc_check/unmatched.log) ) > /dev/null; then \
+	  echo "view SDC check: an unmatched pin passed"; exit 1; else echo "view SDC check: an unmatched pin fails, as it must"; fi
+endef
+
+.PHONY: check-view-sdc-ch check-view-sdc-top
+check-view-sdc-ch:
+	$(call check_view_sdcs,$(CH),$(CH_VIEWS))
+check-view-sdc-top:
+	$(call check_view_sdcs,$(TOP),$(TOP_BUILD)/views)
+
 # One corner a session. The top is built with the views of the clock tree
 # stage, so that it can start before the partition is routed; the final
 # views, from the routed database, are the hand-off views and time the top
@@ -200,9 +243,7 @@ $(CH_CTS_VIEWS)/$(CH).lef: $(CH_BUILD)/9_cts.odb $(STAMPS)/ch_views.sha
 
 views-ch: $(CH_VIEWS)/$(CH).lef
 $(CH_VIEWS)/$(CH).lef: $(CH_BUILD)/13_final.odb $(CH_BUILD)/final.gds $(CH_CTS_VIEWS)/$(CH).lef $(STAMPS)/ch_views.sha
-	$(call stage,$(CH),$(CH_BUILD),flow/common/views.tcl,views_slow,VIEW_STAGE=final VIEW_CORNER=SS VIEW_SOURCE=$<)
-	$(call stage,$(CH),$(CH_BUILD),flow/common/views.tcl,views_typical,VIEW_STAGE=final VIEW_CORNER=TT VIEW_SOURCE=$<)
-	$(call stage,$(CH),$(CH_BUILD),flow/common/views.tcl,views_fast,VIEW_STAGE=final VIEW_CORNER=FF VIEW_SOURCE=$<)
+	$(call hand_off_views,$(CH),$(CH_BUILD),$<)
 
 # COMMITTED VIEWS
 # The hand-off LEF and Liberty go under views/, where signoff holds them to
@@ -301,9 +342,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/13_final.odb $(CH_BUILD)/final.gds
 TOP_VIEWS = $(TOP_BUILD)/views
 views-top: $(TOP_VIEWS)/$(TOP).lef
 $(TOP_VIEWS)/$(TOP).lef: $(TOP_BUILD)/13_final.odb $(TOP_BUILD)/final.gds $(STAMPS)/top_views.sha
-	$(call stage,$(TOP),$(TOP_BUILD),flow/common/views.tcl,views_slow,VIEW_STAGE=final VIEW_CORNER=SS VIEW_SOURCE=$<)
-	$(call stage,$(TOP),$(TOP_BUILD),flow/common/views.tcl,views_typical,VIEW_STAGE=final VIEW_CORNER=TT VIEW_SOURCE=$<)
-	$(call stage,$(TOP),$(TOP_BUILD),flow/common/views.tcl,views_fast,VIEW_STAGE=final VIEW_CORNER=FF VIEW_SOURCE=$<)
+	$(call hand_off_views,$(TOP),$(TOP_BUILD),$<)
 
 COMMITTED_TOP_VIEWS = $(TOP).lef $(TOP)_slow.lib $(TOP)_typical.lib $(TOP)_fast.lib
 commit-views-top: $(TOP_VIEWS)/$(TOP).lef
