@@ -41,7 +41,11 @@ def settings(**changes):
 
 def run_page(code, codeword, voltages, page):
     offsets = grader.read_offsets(page["base"], page["step"], page["reads"])
-    reads = grader.read_page(voltages, offsets)
+    return model_page(code, codeword, grader.read_page(voltages, offsets), page)
+
+
+def model_page(code, codeword, reads, page):
+    offsets = grader.read_offsets(page["base"], page["step"], page["reads"])
     weights = [code.syndrome_weight(bits) for bits in reads]
     index = grader.soft_index(reads)
     result = code.decode(grader.channel_llr(index, page["table"]), page["iter_max"],
@@ -254,9 +258,52 @@ def case_corners(code, rng):
     ]
 
 
+# One page whose sample puts 80 bits in every bin, a few of them wrong, so
+# that its report rewrites all eight entries. The soft index of each bit is
+# set directly: a bit is 1 in the last ``index`` reads, as under a rising
+# offset sweep. Every refreshed entry must differ from the default table, so
+# that a refresh split between tables shows in each entry.
+def case_refresh_race(code, rng):
+    page = settings(refresh=1, sigma=0.0)
+    positions = grader.sample_positions()
+    per_bin = positions.size // grader.ENTRIES
+    for _ in range(200):
+        codeword = code.random_codeword(rng)
+        sampled = codeword[positions]
+        ones = int(np.count_nonzero(sampled))
+        high = rng.integers(1, 7, grader.ENTRIES // 2)
+        low_sum = int(high.sum()) + ones - grader.ENTRIES // 2 * per_bin
+        if not grader.ENTRIES // 2 <= low_sum <= 24:
+            continue
+        low = np.ones(grader.ENTRIES // 2, dtype=np.int64)
+        for _ in range(low_sum - low.size):
+            low[rng.integers(0, low.size)] += 1
+        wrong = np.concatenate([low, high])
+        order_ones = rng.permutation(np.flatnonzero(sampled))
+        order_zeros = rng.permutation(np.flatnonzero(sampled == 0))
+        index = np.where(codeword == 1, 7, 0).astype(np.int64)
+        taken_ones = taken_zeros = 0
+        for k in range(grader.ENTRIES):
+            count_ones = int(wrong[k]) if k < 4 else per_bin - int(wrong[k])
+            picked = np.concatenate([order_ones[taken_ones:taken_ones + count_ones],
+                                     order_zeros[taken_zeros:taken_zeros + per_bin - count_ones]])
+            taken_ones += count_ones
+            taken_zeros += per_bin - count_ones
+            index[positions[picked]] = k
+        reads = [(index >= page["reads"] - r).astype(np.uint8) for r in range(page["reads"])]
+        record = model_page(code, codeword, reads, page)
+        if (record["result"]["ok"] and not record["wrong"]
+                and record["totals"] == [per_bin] * grader.ENTRIES
+                and all(a != b for a, b in zip(grader.table_entries(record["table"]),
+                                               grader.table_entries(record["refreshed"])))):
+            return [record]
+    raise RuntimeError("no page met the refresh race condition")
+
+
 CASE_LIST = (("basic", case_basic), ("early", case_early), ("fewreads", case_fewreads),
              ("shifts", case_shifts), ("virus", case_virus), ("refresh", case_refresh),
-             ("tblwrite", case_tblwrite), ("corners", case_corners))
+             ("tblwrite", case_tblwrite), ("corners", case_corners),
+             ("refresh_race", case_refresh_race))
 
 
 def main():

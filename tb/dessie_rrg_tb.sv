@@ -439,19 +439,38 @@ module dessie_rrg_tb;
   typedef enum logic [1:0] {
     TREADY_ALWAYS,
     TREADY_RANDOM,
-    TREADY_FAR_LONG
+    TREADY_FAR_LONG,
+    TREADY_HOLD_TAIL
   } tready_mode_t;
+
+  // A codeword stops after TAIL_HOLD_BEATS beats, with the rest of its words still in the
+  // partition, until the cycle in tail_release
+  localparam int TAIL_HOLD_BEATS = 56;
 
   tready_mode_t tready_mode;
   logic tready_hold;
   int   tready_low_left;
   int   long_lows;
+  int   tail_beats;
+  int   tail_release;
+  int   tail_held;      // cycle in which the last hold began
 
   always @(posedge clk) begin
     logic want;
     want = 1'b1;
     if (tready_hold) begin
       want = 1'b0;
+    end else if (tready_mode == TREADY_HOLD_TAIL) begin
+      if (m_axis_tvalid && m_axis_tready) begin
+        tail_beats = m_axis_tlast ? 0 : tail_beats + 1;
+        if (m_axis_tlast) begin
+          tail_release = -1;
+        end
+        if (tail_beats == TAIL_HOLD_BEATS) begin
+          tail_held = int'(cycle);
+        end
+      end
+      want = tail_beats < TAIL_HOLD_BEATS || (tail_release >= 0 && cycle >= longint'(tail_release));
     end else if (tready_mode == TREADY_RANDOM) begin
       want = $urandom_range(3) != 0;
     end else if (tready_mode == TREADY_FAR_LONG) begin
@@ -1620,6 +1639,596 @@ module dessie_rrg_tb;
     run_session(20000);
   endtask
 
+  // REFRESH RACE
+  // A trial's offset is the cycle in which the register file first holds the write minus the
+  // cycle in which the report's first bin is valid on dut.hub_bin_valid, both sampled at the
+  // same clk edge. The write goes out on a chosen cfg_clk edge, and its commit cycle is
+  // predicted from the clk edges after that edge and a latency measured on the first write. The
+  // codeword waits at the stream port TAIL_HOLD_BEATS beats in, and m_axis_tready returns in the
+  // cycle that brings the report to the offset, by the delay to the first bin that the channel's
+  // last trial measured.
+  localparam int RACE_SWITCH = 0;        // CH_CFG.table from 0 to 1
+  localparam int RACE_CLEAR = 1;         // CH_CFG.refresh from 1 to 0
+  localparam int RACE_LOW = 2;           // CH_TBL 0 low half
+  localparam int RACE_HIGH = 3;          // CH_TBL 0 high half
+  localparam int RACE_KINDS = 4;
+  localparam int RACE_FIRST = -16;
+  localparam int RACE_SPAN = 56;         // offsets RACE_FIRST to RACE_FIRST + RACE_SPAN - 1
+  localparam int RACE_SPARE = 1;         // pages planned beyond the targets left
+  localparam int RACE_SETTLE = 4;
+  localparam int RACE_LATENCY = 20;      // last bin to table register
+  localparam real CFG_PERIOD_NS = 2.0 * CFG_HALF_NS;
+  localparam logic [31:0] RACE_CFG = 32'h0000_0027;    // refresh 1, table 0, 7 reads
+
+  // Trial outcomes: 0 the write acted before the report, 1 after it, 2 neither
+  int          race_outcome [RACE_KINDS][RACE_SPAN];
+  logic        race_target [RACE_KINDS][RACE_SPAN];
+  int          race_delay [CHANNELS];
+  int          race_delay_guess;
+  int          race_commit_latency;
+  int          race_landing;                           // offset of the refresh's last change
+  logic [39:0] race_old_table;                         // table 0 at every load
+  logic [39:0] race_new_table;                         // table 1 before a switch
+  logic [39:0] race_written;                           // table halves written into a report
+
+  // Spine reports and the selected tables, seen at the east end
+  int              report_count [CHANNELS];
+  int              report_first [CHANNELS];
+  int              report_last [CHANNELS];
+  logic            report_ok [CHANNELS];
+  logic [7:0][9:0] report_total [CHANNELS];
+  logic [7:0][9:0] report_errors [CHANNELS];
+  logic            bin_before [CHANNELS];
+  logic [39:0]     selected_before [CHANNELS];
+  int              selected_changes [CHANNELS];       // cycles since the report's first bin
+  int              selected_last_change [CHANNELS];
+  realtime         clk_edge_time;
+  int              clk_edge_cycle;
+
+  // Write under watch: the cycle in which the register file first holds its value
+  int          watch_channel;
+  int          watch_kind;
+  logic [31:0] watch_value;
+  int          watch_commit;
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+    clk_edge_cycle = int'(cycle);
+    for (int n = 0; n < CHANNELS; n++) begin
+      if (dut.hub_bin_valid[n]) begin
+        if (!bin_before[n]) begin
+          report_count[n]++;
+          report_first[n] = int'(cycle);
+          report_ok[n] = 1'b1;
+          selected_changes[n] = 0;
+        end
+        report_last[n] = int'(cycle);
+        report_ok[n] &= dut.hub_bin_ok[n];
+        report_total[n][dut.hub_bin_index[n]] = dut.hub_bin_total[n];
+        report_errors[n][dut.hub_bin_index[n]] = dut.hub_bin_errors[n];
+      end
+      bin_before[n] = dut.hub_bin_valid[n];
+      if (dut.hub_table[n] !== selected_before[n]) begin
+        selected_changes[n]++;
+        selected_last_change[n] = int'(cycle);
+      end
+      selected_before[n] = dut.hub_table[n];
+    end
+    if (watch_channel >= 0 && watch_commit < 0) begin
+      if (watch_kind == RACE_SWITCH || watch_kind == RACE_CLEAR) begin
+        if ({dut.refresh[watch_channel], dut.table_select[watch_channel]} == watch_value[5:3]) begin
+          watch_commit = int'(cycle);
+        end
+      end else if (table_half(dut.hub_table[watch_channel], watch_kind - RACE_LOW) == watch_value) begin
+        watch_commit = int'(cycle);
+      end
+    end
+  end
+
+  function automatic string race_name(int kind);
+    case (kind)
+      RACE_SWITCH: return "CH_CFG.table switch";
+      RACE_CLEAR: return "CH_CFG.refresh clear";
+      RACE_LOW: return "CH_TBL low half write";
+      default: return "CH_TBL high half write";
+    endcase
+  endfunction
+
+  function automatic logic [39:0] halves_to_table(logic [31:0] low, logic [31:0] high);
+    logic [39:0] table_bits;
+    for (int k = 0; k < 4; k++) begin
+      table_bits[5 * k +: 5] = low[8 * k +: 5];
+      table_bits[5 * (k + 4) +: 5] = high[8 * k +: 5];
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [39:0] race_refreshed(int n, logic [39:0] table_bits);
+    return halves_to_table(refresh_half(table_half(table_bits, 0), 0, report_total[n], report_errors[n]),
+                           refresh_half(table_half(table_bits, 1), 1, report_total[n], report_errors[n]));
+  endfunction
+
+  // The refresh formula must give the model's table for every refreshed record
+  function automatic void check_refresh_formula();
+    logic [7:0][9:0] totals;
+    logic [7:0][9:0] errors;
+    for (int r = 0; r < records; r++) begin
+      for (int k = 0; k < 8; k++) begin
+        totals[k] = bin_total_of(r, k);
+        errors[k] = bin_errors_of(r, k);
+      end
+      if (refresh_of(r) && ok_of(r)
+          && halves_to_table(refresh_half(table_half(table_of(r), 0), 0, totals, errors),
+                             refresh_half(table_half(table_of(r), 1), 1, totals, errors))
+             != refreshed_of(r)) begin
+        fail($sformatf("record %0d: refresh formula disagrees with the model's %010h", r,
+                       refreshed_of(r)));
+      end
+    end
+  endfunction
+
+  // Commit cycle of a write whose reg_req rises on the cfg_clk edge at request_edge, from a clk
+  // edge at reference_time in cycle reference_cycle
+  function automatic int race_commit_cycle(realtime request_edge, realtime reference_time,
+                                           int reference_cycle);
+    return reference_cycle + int'($floor((request_edge + CFG_PERIOD_NS - reference_time) / period_ns))
+           + 1 + race_commit_latency;
+  endfunction
+
+  // One write with reg_req raised on the cfg_clk edge at request_edge; the caller holds the port
+  task automatic race_write_at(realtime request_edge, logic [11:0] address, logic [31:0] data);
+    realtime last_edge;
+    logic [31:0] unused;
+    logic aborted;
+    last_edge = cfg_edge_time;
+    while (last_edge + CFG_PERIOD_NS < request_edge - 0.5) begin
+      @(posedge cfg_clk);
+      last_edge = $realtime;
+    end
+    reg_cycle(1'b1, address, data, unused, aborted);
+  endtask
+
+  // Learns the commit latency on the first CH_CFG write of channel 0
+  task automatic race_calibrate();
+    realtime request_edge;
+    realtime reference_time;
+    int reference_cycle;
+    int predicted;
+    reg_lock();
+    @(posedge clk);
+    reference_time = $realtime;
+    reference_cycle = int'(cycle);
+    request_edge = cfg_edge_time + 2.0 * CFG_PERIOD_NS;
+    race_commit_latency = 0;
+    predicted = race_commit_cycle(request_edge, reference_time, reference_cycle);
+    watch_kind = RACE_SWITCH;
+    watch_value = RACE_CFG;
+    watch_commit = -1;
+    watch_channel = 0;
+    race_write_at(request_edge, ch_cfg(0), RACE_CFG);
+    reg_unlock();
+    watch_channel = -1;
+    if (watch_commit < 0) begin
+      fail("ch0 CH_CFG write not seen in the register file");
+    end
+    race_commit_latency = watch_commit - predicted;
+    $display("register write: %0d cycles from the first clk edge after reg_req is taken",
+             race_commit_latency);
+  endtask
+
+  function automatic void race_record(int kind, int offset, int outcome, int n);
+    int slot;
+    slot = offset - RACE_FIRST;
+    if (slot < 0 || slot >= RACE_SPAN) begin
+      return;
+    end
+    if (race_outcome[kind][slot] >= 0 && race_outcome[kind][slot] != outcome && outcome != 2
+        && race_outcome[kind][slot] != 2) begin
+      fail($sformatf("ch%0d %s at offset %0d: outcome differs from an earlier trial at that offset",
+                     n, race_name(kind), offset));
+    end
+    if (race_outcome[kind][slot] < 0 || outcome == 2) begin
+      race_outcome[kind][slot] = outcome;
+    end
+    race_target[kind][slot] = 1'b0;
+  endfunction
+
+  // The first target left, in order of offset, or any target once all are reached
+  task automatic race_pick(int trial, output int kind, output int offset);
+    for (int slot = 0; slot < RACE_SPAN; slot++) begin
+      for (int k = 0; k < RACE_KINDS; k++) begin
+        if (race_target[k][slot]) begin
+          kind = k;
+          offset = slot + RACE_FIRST;
+          return;
+        end
+      end
+    end
+    kind = trial % 2 == 0 ? RACE_SWITCH : RACE_CLEAR;
+    offset = trial % 17 - 12;
+  endtask
+
+  // A refresh that lands in the selected table after every other change of it must change it in
+  // one cycle, within its latency of the last bin
+  function automatic void check_refresh_timing(int n, int kind, int offset);
+    // Table writes run to four cycles after the cycle the refresh lands in, and both halves are
+    // written in and next to that cycle
+    if (race_landing < 0) begin
+      race_landing = selected_last_change[n] - report_first[n];
+      for (int slot = 0; slot < RACE_SPAN; slot++) begin
+        for (int k = RACE_LOW; k <= RACE_HIGH; k++) begin
+          if (slot + RACE_FIRST > race_landing + 4) begin
+            race_target[k][slot] = 1'b0;
+          end
+          if (slot + RACE_FIRST >= race_landing - 1 && slot + RACE_FIRST <= race_landing + 1
+              && race_outcome[k][slot] < 0) begin
+            race_target[k][slot] = 1'b1;
+          end
+        end
+      end
+    end
+    if (selected_changes[n] != 1) begin
+      fail($sformatf("ch%0d %s at offset %0d: refresh written to the table register in %0d cycles",
+                     n, race_name(kind), offset, selected_changes[n]));
+    end
+    if (selected_last_change[n] - report_last[n] > RACE_LATENCY) begin
+      fail($sformatf("ch%0d %s at offset %0d: refresh in the table register %0d cycles after the last bin",
+                     n, race_name(kind), offset, selected_last_change[n] - report_last[n]));
+    end
+  endfunction
+
+  // One trial on the channel whose codeword waits at the stream port
+  task automatic race_trial(int n, int kind, int target);
+    realtime reference_time;
+    realtime request_edge;
+    int reference_cycle;
+    int predicted;
+    int release_cycle;
+    int delay;
+    int reports;
+    int offset;
+    int outcome;
+    int half;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] value [4];
+    logic [39:0] old_after;
+    logic [39:0] new_after;
+    logic [39:0] old_refreshed;
+    logic [39:0] new_refreshed;
+    logic [31:0] written;
+    logic [31:0] other;
+
+    half = kind - RACE_LOW;
+    case (kind)
+      RACE_SWITCH: begin
+        address = ch_cfg(n);
+        data = RACE_CFG | 32'h0000_0008;
+      end
+      RACE_CLEAR: begin
+        address = ch_cfg(n);
+        data = RACE_CFG & ~32'h0000_0020;
+      end
+      default: begin
+        address = ch_tbl(n, 0, half);
+        data = table_half(race_written, half);
+      end
+    endcase
+
+    // Place the write first, then the release that brings the report to the offset
+    delay = race_delay[n] > 0 ? race_delay[n] : race_delay_guess;
+    reports = report_count[n];
+    reg_lock();
+    @(posedge clk);
+    reference_time = $realtime;
+    reference_cycle = int'(cycle);
+    request_edge = cfg_edge_time + CFG_PERIOD_NS;
+    predicted = race_commit_cycle(request_edge, reference_time, reference_cycle);
+    while (predicted - target - delay < reference_cycle + 4) begin
+      request_edge += CFG_PERIOD_NS;
+      predicted = race_commit_cycle(request_edge, reference_time, reference_cycle);
+    end
+    release_cycle = predicted - target - delay;
+    tail_release = release_cycle;
+    watch_kind = kind;
+    watch_value = data;
+    watch_commit = -1;
+    watch_channel = n;
+    race_write_at(request_edge, address, data);
+    reg_unlock();
+
+    while (report_count[n] == reports || watch_commit < 0) begin
+      @(posedge clk);
+      if (int'(cycle) > release_cycle + 2000) begin
+        fail($sformatf("ch%0d: no bin report or no write within 2,000 cycles of the release", n));
+        watch_channel = -1;
+        return;
+      end
+    end
+    while (int'(cycle) < report_last[n] + RACE_LATENCY + RACE_SETTLE
+           || int'(cycle) < watch_commit + RACE_SETTLE) begin
+      @(posedge clk);
+    end
+    watch_channel = -1;
+    if (report_count[n] != reports + 1 || report_first[n] < release_cycle) begin
+      fail($sformatf("ch%0d: bin report not held back by the stream port", n));
+    end
+    race_delay[n] = report_first[n] - release_cycle;
+    race_delay_guess = race_delay[n];
+    race_commit_latency += watch_commit - predicted;
+    offset = watch_commit - report_first[n];
+
+    // The report must be the model's
+    if (!report_ok[n]) begin
+      fail($sformatf("ch%0d: bin report without sp_bin_ok", n));
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (report_total[n][k] != bin_total_of(0, k) || report_errors[n][k] != bin_errors_of(0, k)) begin
+        fail($sformatf("ch%0d bin %0d: total %0d errors %0d, model %0d and %0d", n, k,
+                       report_total[n][k], report_errors[n][k], bin_total_of(0, k), bin_errors_of(0, k)));
+      end
+    end
+
+    // Tables after the report
+    old_refreshed = race_refreshed(n, race_old_table);
+    new_refreshed = race_refreshed(n, race_new_table);
+    reg_read_from(ch_tbl(n, 0, 0), value[0]);
+    reg_read_from(ch_tbl(n, 0, 1), value[1]);
+    reads_checked += 2;
+    old_after = halves_to_table(value[0], value[1]);
+    new_after = race_new_table;
+    outcome = 2;
+    case (kind)
+      RACE_SWITCH: begin
+        reg_read_from(ch_tbl(n, 1, 0), value[2]);
+        reg_read_from(ch_tbl(n, 1, 1), value[3]);
+        reads_checked += 2;
+        new_after = halves_to_table(value[2], value[3]);
+        if (old_after == race_old_table && new_after == new_refreshed) begin
+          outcome = 0;
+        end else if (old_after == old_refreshed && new_after == race_new_table) begin
+          outcome = 1;
+        end else begin
+          fail({$sformatf("ch%0d %s at offset %0d: table 0 %08h/%08h, table 1 %08h/%08h; ", n,
+                          race_name(kind), offset, value[0], value[1], value[2], value[3]),
+                $sformatf("expected %08h/%08h and %08h/%08h (refresh in table 1) ",
+                          table_half(race_old_table, 0), table_half(race_old_table, 1),
+                          table_half(new_refreshed, 0), table_half(new_refreshed, 1)),
+                $sformatf("or %08h/%08h and %08h/%08h (refresh in table 0)",
+                          table_half(old_refreshed, 0), table_half(old_refreshed, 1),
+                          table_half(race_new_table, 0), table_half(race_new_table, 1))});
+        end
+      end
+      RACE_CLEAR: begin
+        if (old_after == race_old_table) begin
+          outcome = 0;
+        end else if (old_after == old_refreshed) begin
+          outcome = 1;
+          check_refresh_timing(n, kind, offset);
+        end else begin
+          fail({$sformatf("ch%0d %s at offset %0d: table 0 %08h/%08h; ", n, race_name(kind),
+                          offset, value[0], value[1]),
+                $sformatf("expected %08h/%08h (no refresh) or %08h/%08h (all of it)",
+                          table_half(race_old_table, 0), table_half(race_old_table, 1),
+                          table_half(old_refreshed, 0), table_half(old_refreshed, 1))});
+        end
+      end
+      default: begin
+        written = table_half(race_written, half);
+        other = refresh_half(table_half(race_old_table, 1 - half), 1 - half, report_total[n],
+                             report_errors[n]);
+        if (value[half] == refresh_half(written, half, report_total[n], report_errors[n])) begin
+          outcome = 0;
+          if (offset < 0) begin
+            check_refresh_timing(n, kind, offset);
+          end
+        end else if (value[half] == written) begin
+          outcome = 1;
+        end else begin
+          fail($sformatf("ch%0d %s at offset %0d: %08h; expected %08h (write) or %08h (refresh over it)",
+                         n, race_name(kind), offset, value[half], written,
+                         refresh_half(written, half, report_total[n], report_errors[n])));
+        end
+        if (value[1 - half] != other) begin
+          fail($sformatf("ch%0d %s at offset %0d: other half %08h, expected %08h refreshed whole", n,
+                         race_name(kind), offset, value[1 - half], other));
+          outcome = 2;
+        end
+      end
+    endcase
+    race_record(kind, offset, outcome, n);
+
+    // Back to the state that the next load takes
+    if (kind == RACE_SWITCH || kind == RACE_CLEAR) begin
+      reg_write_to(ch_cfg(n), RACE_CFG);
+    end
+    for (int h = 0; h < 2; h++) begin
+      if (value[h] != table_half(race_old_table, h)) begin
+        reg_write_to(ch_tbl(n, 0, h), table_half(race_old_table, h));
+      end
+    end
+    if (new_after != race_new_table) begin
+      write_table(n, 1, race_new_table);
+    end
+  endtask
+
+  task automatic race_add_page(int n);
+    page_t page;
+    page_serial[n]++;
+    page = '{record: 16'd0, serial: 16'(page_serial[n]), reads: reads_of(0), base: 8'h00, step: 8'h08};
+    plan[n].push_back(page);
+    planned[n].push_back(page);
+  endtask
+
+  // Pages planned and not yet tried
+  function automatic int race_pages_left(int trials [CHANNELS]);
+    int count;
+    count = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      count += planned[c].size() - trials[c];
+    end
+    return count;
+  endfunction
+
+  function automatic int race_targets_left();
+    int count;
+    count = 0;
+    for (int k = 0; k < RACE_KINDS; k++) begin
+      for (int slot = 0; slot < RACE_SPAN; slot++) begin
+        count += int'(race_target[k][slot]);
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic run_refresh_race();
+    int n;
+    int kind;
+    int target;
+    int trials [CHANNELS];
+    int waited;
+    string line;
+
+    load_vectors("refresh_race");
+    check_refresh_formula();
+    race_old_table = table_of(0);
+    race_new_table = halves_to_table(32'h0103_1507, 32'h0715_1301);
+    race_written = ~refreshed_of(0);
+    race_delay_guess = 46;                   // as measured; another value costs the first trial
+    race_landing = -1;
+    for (int k = 0; k < RACE_KINDS; k++) begin
+      for (int slot = 0; slot < RACE_SPAN; slot++) begin
+        race_outcome[k][slot] = -1;
+        target = slot + RACE_FIRST;
+        case (k)
+          RACE_SWITCH, RACE_CLEAR: race_target[k][slot] = target >= -12 && target <= 4;
+          RACE_LOW: race_target[k][slot] = target >= -4 && target <= 30 && target % 2 == 0;
+          default: race_target[k][slot] = target >= -4 && target <= 30 && target % 2 != 0;
+        endcase
+      end
+    end
+    watchdog = 200000;
+    tready_mode = TREADY_HOLD_TAIL;
+
+    // Pages stream while the tables are set up, and wait at their last beat
+    for (int c = 0; c < CHANNELS; c++) begin
+      race_delay[c] = 0;
+      trials[c] = 0;
+      final_gate[c] = 0;
+      start_gate[c] = 1 << 30;
+      race_add_page(c);
+      race_add_page(c);
+      ctrl_shadow[c] = 1'b1;
+    end
+    write_ctrl();
+    race_calibrate();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c != 0) begin
+        reg_write_to(ch_cfg(c), RACE_CFG);
+      end
+      if (tables[c][0] != race_old_table) begin
+        write_table(c, 0, race_old_table);
+      end
+      write_table(c, 1, race_new_table);
+    end
+    wait_clk(30);
+    for (int c = 0; c < CHANNELS; c++) begin
+      final_gate[c] = int'(planned[c][0].serial);
+    end
+
+    // One trial on each codeword, in the order the stream port offers them
+    for (int trial = 0; race_pages_left(trials) > 0; trial++) begin
+      waited = 0;
+      while (!(m_axis_tvalid && !m_axis_tready && tail_beats == TAIL_HOLD_BEATS && tail_release < 0
+               && int'(cycle) >= tail_held + 48)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 20000) begin
+          fail("no codeword held at the stream port within 20,000 cycles");
+          return;
+        end
+      end
+      n = int'(m_axis_tid);
+      race_pick(trial, kind, target);
+      race_trial(n, kind, target);
+      trials[n]++;
+
+      // The channel's next page has started. One more follows while targets are left, and the
+      // load of the next page waits for the restored tables to reach the partition.
+      if (trials[n] < planned[n].size()) begin
+        if (race_pages_left(trials) < race_targets_left() + RACE_SPARE) begin
+          race_add_page(n);
+        end else begin
+          ctrl_shadow[n] = 1'b0;
+          write_ctrl();
+        end
+        fork
+          begin
+            automatic int channel = n;
+            automatic int serial = int'(planned[n][trials[n]].serial);
+            wait_clk(30);
+            final_gate[channel] = serial;
+          end
+        join_none
+      end
+    end
+
+    waited = 0;
+    while (!session_drained()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fail("codewords not sent within 20,000 cycles of the last trial");
+        break;
+      end
+    end
+
+    // Outcomes by offset; an outcome of the write before the report may not follow one after it
+    for (int k = 0; k < RACE_KINDS; k++) begin
+      int first;
+      int last;
+      int late;
+      first = RACE_SPAN;
+      last = -1;
+      late = -1;
+      for (int slot = 0; slot < RACE_SPAN; slot++) begin
+        if (race_outcome[k][slot] >= 0) begin
+          first = slot < first ? slot : first;
+          last = slot;
+        end
+        if (race_target[k][slot]) begin
+          fail($sformatf("%s: offset %0d not reached", race_name(k), slot + RACE_FIRST));
+        end
+      end
+      line = "";
+      for (int slot = first; slot <= last; slot++) begin
+        case (race_outcome[k][slot])
+          0: line = {line, k == RACE_SWITCH ? "N" : k == RACE_CLEAR ? "-" : "R"};
+          1: line = {line, k == RACE_SWITCH ? "O" : k == RACE_CLEAR ? "A" : "W"};
+          2: line = {line, "x"};
+          default: line = {line, "."};
+        endcase
+        if (race_outcome[k][slot] == 1 && late < 0) begin
+          late = slot;
+        end
+        if (race_outcome[k][slot] == 0 && late >= 0) begin
+          fail($sformatf("%s: offset %0d acts before the report, offset %0d after it", race_name(k),
+                         slot + RACE_FIRST, late + RACE_FIRST));
+        end
+      end
+      $display("%-22s offsets %0d to %0d: %s", race_name(k), first + RACE_FIRST, last + RACE_FIRST, line);
+    end
+    $display("N/O: refresh in the new/old table; -/A: none/all of the refresh");
+    $display("R/W: refresh over the write/write last; x: split");
+    $display("last refresh change of the selected table at offset %0d", race_landing);
+    if (race_landing < 0) begin
+      fail("no refresh seen landing in the selected table");
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("ch%0d: %0d cycles from the release of m_axis_tready to the first bin", c, race_delay[c]);
+    end
+  endtask
+
   // RUNS
   initial begin
     rst_n = 1'b0;
@@ -1648,6 +2257,10 @@ module dessie_rrg_tb;
     wake_watch = 1'b0;
     tready_low_left = 0;
     long_lows = 0;
+    tail_beats = 0;
+    tail_release = -1;
+    tail_held = 0;
+    watch_channel = -1;
     disturb = DISTURB_NONE;
     disturbances = 0;
     checked = '0;
@@ -1766,6 +2379,7 @@ module dessie_rrg_tb;
       end
       "mbist": run_mbist();
       "reset_table": run_reset_table();
+      "refresh_race": run_refresh_race();
       default: fail({"unknown test ", test});
     endcase
 

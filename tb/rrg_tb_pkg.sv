@@ -179,4 +179,45 @@ package rrg_tb_pkg;
     return value;
   endfunction
 
+  // TABLE REFRESH
+  localparam logic [23:0] LOG_FRACTION = {3'd7, 3'd6, 3'd6, 3'd5, 3'd4, 3'd3, 3'd1, 3'd0};
+
+  function automatic int log_code(int value);
+    int position;
+    int fraction;
+    position = 0;
+    for (int b = 0; b < 16; b++) begin
+      if (value[b]) begin
+        position = b;
+      end
+    end
+    fraction = ((value << 3) >> position) & 7;
+    return 8 * position + int'(LOG_FRACTION[3 * fraction +: 3]);
+  endfunction
+
+  function automatic logic [4:0] refresh_entry(logic [4:0] entry, logic [9:0] total, logic [9:0] errors);
+    int d;
+    int magnitude;
+    if (total < 10'd16) begin
+      return entry;
+    end
+    d = log_code(int'(total) - int'(errors) + 1) - log_code(int'(errors) + 1);
+    magnitude = ((d < 0 ? -d : d) * 11 + 32) >> 6;
+    if (magnitude > 15) begin
+      magnitude = 15;
+    end
+    return {entry[4] ^ (d < 0), 4'(magnitude)};
+  endfunction
+
+  // A table half in register layout after the refresh of one bin report
+  function automatic logic [31:0] refresh_half(logic [31:0] value, int half, logic [7:0][9:0] totals,
+                                               logic [7:0][9:0] errors);
+    logic [31:0] result;
+    result = '0;
+    for (int k = 0; k < 4; k++) begin
+      result[8 * k +: 5] = refresh_entry(value[8 * k +: 5], totals[4 * half + k], errors[4 * half + k]);
+    end
+    return result;
+  endfunction
+
 endpackage
