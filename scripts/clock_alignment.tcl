@@ -137,10 +137,16 @@ foreach pin [names [get_pins -filter "direction == output" u_ch*/*]] {
     lappend out_of $pin
   }
 }
-set into_path [lindex [find_timing_paths -path_delay min -to [get_pins $into] -sort_by_slack -group_path_count 1] 0]
-set out_path [lindex [find_timing_paths -path_delay min -from [get_pins $out_of] -sort_by_slack -group_path_count 1] 0]
-set into_slack [get_property $into_path slack]
-set out_slack [get_property $out_path slack]
+# A path end lives only until the next search, so its slack is read at once.
+proc worst_hold {args} {
+  set path [lindex [find_timing_paths -path_delay min {*}$args -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "clock_alignment: no hold path across the partition boundary"
+  }
+  return [get_property $path slack]
+}
+set into_slack [worst_hold -to [get_pins $into]]
+set out_slack [worst_hold -through [get_pins $out_of]]
 
 puts $result [format "corner %s spine_registers %d spine_mean %.1f partition_pins %.1f partition_port_registers %.1f offset %.1f hold_into_partitions %.1f hold_from_partitions %.1f" \
   $lib_corner [llength $spine_pins] $spine_mean $pin_mean $port_mean $offset $into_slack $out_slack]

@@ -412,7 +412,7 @@ if {[info exists eco_gr_stage_options] && $eco_gr_stage_options} {
     lappend end_options -resistance_aware -critical_nets_percentage $gr_critical_nets
   }
   lappend end_options -congestion_iterations 30 -verbose
-  if {[info exists gr_max_overflow]} {
+  if {[info exists gr_max_overflow] || [info exists eco_gr_max_overflow]} {
     lappend end_options -allow_congestion
   }
 }

@@ -161,7 +161,12 @@ if {![info exists gr_repair] || $gr_repair} {
 }
 
 # ANTENNAS
-repair_antennas -iterations 5 -ratio_margin 30
+# A block may leave antennas to the detailed route stage (gr_repair_antennas
+# 0): the platform has no diode cell, and after the top's route ended one
+# gcell over, repair_antennas dropped the whole global route (EST-0005, r33).
+if {![info exists gr_repair_antennas] || $gr_repair_antennas} {
+  repair_antennas -iterations 5 -ratio_margin 30
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -60,6 +60,7 @@ set gr_critical_nets 10
 # the ECO after the detailed route resizes the slew misses.
 set gr_full_reroute 1
 set gr_repair 0
+set gr_repair_antennas 0
 set droute_end_iteration 64
 
 # VIEWS

@@ -35,6 +35,13 @@ set eco_access_retries 2
 # Every net is routed again when the ECO routes (flow/common/eco.tcl).
 set eco_full_route 1
 
+# The hold buffers at the SRAMs' write data pins left the stock incremental
+# global route over capacity (GRT-0116, r33: 756 buffers). The full route
+# after it takes a few gcells over, so the route runs with the global route
+# stage's options and a bound on the overflow.
+set eco_gr_stage_options 1
+set eco_gr_max_overflow 50
+
 # A second pass (ECO_PASS=2) repairs what the first pass's full route left,
 # timed on that route's extraction: r31's left hold at FF of -0.2 ps into
 # u_post4/u_mem, whose paths the first pass had timed on placement
