@@ -81,7 +81,6 @@
       "+test=tready",
       "+test=tblwrite",
       "+test=refresh",
-      "+test=refresh_race",
       "+test=reset_table",
       "+test=mbist",
       "+test=fewreads"

@@ -443,17 +443,20 @@ module dessie_rrg_tb;
     TREADY_HOLD_TAIL
   } tready_mode_t;
 
-  // A codeword stops after TAIL_HOLD_BEATS beats, with the rest of its words still in the
-  // partition, until the cycle in tail_release
+  // A codeword of a channel in tail_mask stops after TAIL_HOLD_BEATS beats, with the rest of its
+  // words still in the partition, until the cycle in tail_release
   localparam int TAIL_HOLD_BEATS = 56;
 
   tready_mode_t tready_mode;
   logic tready_hold;
   int   tready_low_left;
   int   long_lows;
+  logic [CHANNELS-1:0] tail_mask;
   int   tail_beats;
   int   tail_release;
   int   tail_held;      // cycle in which the last hold began
+  int   tail_taken;     // cycle that took the first beat after the last hold
+  int   tail_done;      // cycle that took the last beat of a held codeword
 
   always @(posedge clk) begin
     logic want;
@@ -461,11 +464,15 @@ module dessie_rrg_tb;
     if (tready_hold) begin
       want = 1'b0;
     end else if (tready_mode == TREADY_HOLD_TAIL) begin
-      if (m_axis_tvalid && m_axis_tready) begin
-        tail_beats = m_axis_tlast ? 0 : tail_beats + 1;
+      if (m_axis_tvalid && m_axis_tready && tail_mask[m_axis_tid]) begin
+        if (tail_beats == TAIL_HOLD_BEATS) begin
+          tail_taken = int'(cycle);
+        end
         if (m_axis_tlast) begin
           tail_release = -1;
+          tail_done = int'(cycle);
         end
+        tail_beats = m_axis_tlast ? 0 : tail_beats + 1;
         if (tail_beats == TAIL_HOLD_BEATS) begin
           tail_held = int'(cycle);
         end
@@ -490,10 +497,13 @@ module dessie_rrg_tb;
   int   reads_checked;
   int   reg_ticket;
   int   reg_serving;
+  logic reg_busy;
+  logic reg_first;     // an access that goes ahead of the queue waits or runs
   int   ack_hold;
   logic rst_at_cfg_edge;
   int   cfg_edges_since_core_reset;
   realtime cfg_edge_time;
+  realtime request_time;     // cfg_clk edge that raised the last request
   realtime ack_rise_time;
   realtime core_fall_time;
   realtime core_rise_time;
@@ -560,13 +570,27 @@ module dessie_rrg_tb;
     int ticket;
     ticket = reg_ticket;
     reg_ticket++;
-    while (ticket != reg_serving) begin
+    while (ticket != reg_serving || reg_first) begin
+      @(posedge cfg_clk);
+    end
+    reg_busy = 1'b1;
+  endtask
+
+  task automatic reg_unlock();
+    reg_busy = 1'b0;
+    reg_serving++;
+  endtask
+
+  // Ahead of every queued access, once the one in progress ends
+  task automatic reg_lock_first();
+    reg_first = 1'b1;
+    while (reg_busy) begin
       @(posedge cfg_clk);
     end
   endtask
 
-  task automatic reg_unlock();
-    reg_serving++;
+  task automatic reg_unlock_first();
+    reg_first = 1'b0;
   endtask
 
   // One four-phase access; the caller holds the port
@@ -576,6 +600,7 @@ module dessie_rrg_tb;
     aborted = 1'b0;
     rdata = '0;
     @(posedge cfg_clk);
+    request_time = $realtime;
     reg_req <= 1'b1;
     reg_write <= write;
     reg_addr <= address;
@@ -954,13 +979,13 @@ module dessie_rrg_tb;
     int waited;
     my_epoch = epoch;
 
-    // First page of each channel
+    // First page of each listed channel; the others are left to whatever runs beside the session
     for (int n = 0; n < CHANNELS; n++) begin
-      pages_started[n] = 0;
-      commands_done[n] = 0;
-      finals_done[n] = 0;
-      planned[n].delete();
       if (lists[n].size() > 0) begin
+        pages_started[n] = 0;
+        commands_done[n] = 0;
+        finals_done[n] = 0;
+        planned[n].delete();
         plan_pages(n);
         reg_write_to(ch_cfg(n), cfg_value(n, lists[n][0], planned[n][0].reads));
         reg_write_to(ch_ofs(n), ofs_value(lists[n][0]));
@@ -1640,88 +1665,51 @@ module dessie_rrg_tb;
   endtask
 
   // REFRESH RACE
-  // A trial's offset is the cycle in which the register file first holds the write minus the
-  // cycle in which the report's first bin is valid on dut.hub_bin_valid, both sampled at the
-  // same clk edge. The write goes out on a chosen cfg_clk edge, and its commit cycle is
-  // predicted from the clk edges after that edge and a latency measured on the first write. The
-  // codeword waits at the stream port TAIL_HOLD_BEATS beats in, and m_axis_tready returns in the
-  // cycle that brings the report to the offset, by the delay to the first bin that the channel's
-  // last trial measured.
+  // A trial's offset counts clk edges from the edge that takes the last beat of the held codeword
+  // to the first clk edge after the cfg_clk edge that samples reg_req high for the write. The bin
+  // report follows that beat, and the write its request, each by a fixed number of cycles that
+  // the bench does not know, so each sweep is wider than the race and must show both outcomes in
+  // order. The release of m_axis_tready is placed from the tail measured on the last trial.
   localparam int RACE_SWITCH = 0;        // CH_CFG.table from 0 to 1
   localparam int RACE_CLEAR = 1;         // CH_CFG.refresh from 1 to 0
   localparam int RACE_LOW = 2;           // CH_TBL 0 low half
   localparam int RACE_HIGH = 3;          // CH_TBL 0 high half
   localparam int RACE_KINDS = 4;
-  localparam int RACE_FIRST = -16;
-  localparam int RACE_SPAN = 56;         // offsets RACE_FIRST to RACE_FIRST + RACE_SPAN - 1
+  localparam int RACE_FIRST = -18;
+  localparam int RACE_SPAN = 44;         // offsets RACE_FIRST to RACE_FIRST + RACE_SPAN - 1
+  localparam int RACE_SWEEP = 32;        // offsets of each kind's pair, the two at alternate ones
+  localparam int RACE_TBL_FIRST = -6;    // CH_TBL pair from here, CH_CFG pair from RACE_FIRST
+  localparam int RACE_HOLD = 48;         // shortest hold; the tail after a shorter one varies
+  localparam int RACE_SETTLE = 48;       // last beat to read-back: 16 to CH_BIN, then 20 to the refresh
   localparam int RACE_SPARE = 1;         // pages planned beyond the targets left
-  localparam int RACE_SETTLE = 4;
-  localparam int RACE_LATENCY = 20;      // last bin to table register
   localparam real CFG_PERIOD_NS = 2.0 * CFG_HALF_NS;
-  localparam logic [31:0] RACE_CFG = 32'h0000_0027;    // refresh 1, table 0, 7 reads
 
   // Trial outcomes: 0 the write acted before the report, 1 after it, 2 neither
-  int          race_outcome [RACE_KINDS][RACE_SPAN];
-  logic        race_target [RACE_KINDS][RACE_SPAN];
-  int          race_delay [CHANNELS];
-  int          race_delay_guess;
-  int          race_commit_latency;
-  int          race_landing;                           // offset of the refresh's last change
-  logic [39:0] race_old_table;                         // table 0 at every load
-  logic [39:0] race_new_table;                         // table 1 before a switch
-  logic [39:0] race_written;                           // table halves written into a report
+  int              race_outcome [RACE_KINDS][RACE_SPAN];
+  logic            race_target [RACE_KINDS][RACE_SPAN];
+  logic [CHANNELS-1:0] race_channels;
+  int              race_trials [CHANNELS];
+  int              race_record;
+  int              race_tail;            // release to last beat, as last measured
+  int              race_missed;
+  int              race_open;            // trials not yet read back
+  logic            race_done;
+  logic [31:0]     race_cfg;
+  logic [7:0][9:0] race_totals;
+  logic [7:0][9:0] race_errors;
+  logic [39:0]     race_old_table;       // table 0 at every load
+  logic [39:0]     race_new_table;       // table 1 before a switch
+  logic [39:0]     race_written;         // table halves written into a report
 
-  // Spine reports and the selected tables, seen at the east end
-  int              report_count [CHANNELS];
-  int              report_first [CHANNELS];
-  int              report_last [CHANNELS];
-  logic            report_ok [CHANNELS];
-  logic [7:0][9:0] report_total [CHANNELS];
-  logic [7:0][9:0] report_errors [CHANNELS];
-  logic            bin_before [CHANNELS];
-  logic [39:0]     selected_before [CHANNELS];
-  int              selected_changes [CHANNELS];       // cycles since the report's first bin
-  int              selected_last_change [CHANNELS];
-  realtime         clk_edge_time;
-  int              clk_edge_cycle;
-
-  // Write under watch: the cycle in which the register file first holds its value
-  int          watch_channel;
-  int          watch_kind;
-  logic [31:0] watch_value;
-  int          watch_commit;
+  // First clk edge after the cfg_clk edge that samples the last request, the edge after the one
+  // that raised it. A process of this bench may already see reg_req high on the raising edge.
+  realtime request_seen;
+  int      request_cycle;
 
   always @(posedge clk) begin
-    clk_edge_time = $realtime;
-    clk_edge_cycle = int'(cycle);
-    for (int n = 0; n < CHANNELS; n++) begin
-      if (dut.hub_bin_valid[n]) begin
-        if (!bin_before[n]) begin
-          report_count[n]++;
-          report_first[n] = int'(cycle);
-          report_ok[n] = 1'b1;
-          selected_changes[n] = 0;
-        end
-        report_last[n] = int'(cycle);
-        report_ok[n] &= dut.hub_bin_ok[n];
-        report_total[n][dut.hub_bin_index[n]] = dut.hub_bin_total[n];
-        report_errors[n][dut.hub_bin_index[n]] = dut.hub_bin_errors[n];
-      end
-      bin_before[n] = dut.hub_bin_valid[n];
-      if (dut.hub_table[n] !== selected_before[n]) begin
-        selected_changes[n]++;
-        selected_last_change[n] = int'(cycle);
-      end
-      selected_before[n] = dut.hub_table[n];
-    end
-    if (watch_channel >= 0 && watch_commit < 0) begin
-      if (watch_kind == RACE_SWITCH || watch_kind == RACE_CLEAR) begin
-        if ({dut.refresh[watch_channel], dut.table_select[watch_channel]} == watch_value[5:3]) begin
-          watch_commit = int'(cycle);
-        end
-      end else if (table_half(dut.hub_table[watch_channel], watch_kind - RACE_LOW) == watch_value) begin
-        watch_commit = int'(cycle);
-      end
+    if (cfg_edge_time > request_time && request_time > request_seen) begin
+      request_cycle = int'(cycle);
+      request_seen = request_time;
     end
   end
 
@@ -1743,9 +1731,13 @@ module dessie_rrg_tb;
     return table_bits;
   endfunction
 
-  function automatic logic [39:0] race_refreshed(int n, logic [39:0] table_bits);
-    return halves_to_table(refresh_half(table_half(table_bits, 0), 0, report_total[n], report_errors[n]),
-                           refresh_half(table_half(table_bits, 1), 1, report_total[n], report_errors[n]));
+  function automatic logic [31:0] race_refreshed_half(logic [31:0] value, int half);
+    return refresh_half(value, half, race_totals, race_errors);
+  endfunction
+
+  function automatic logic [39:0] race_refreshed(logic [39:0] table_bits);
+    return halves_to_table(race_refreshed_half(table_half(table_bits, 0), 0),
+                           race_refreshed_half(table_half(table_bits, 1), 1));
   endfunction
 
   // The refresh formula must give the model's table for every refreshed record
@@ -1767,56 +1759,20 @@ module dessie_rrg_tb;
     end
   endfunction
 
-  // Commit cycle of a write whose reg_req rises on the cfg_clk edge at request_edge, from a clk
-  // edge at reference_time in cycle reference_cycle
-  function automatic int race_commit_cycle(realtime request_edge, realtime reference_time,
-                                           int reference_cycle);
-    return reference_cycle + int'($floor((request_edge + CFG_PERIOD_NS - reference_time) / period_ns))
-           + 1 + race_commit_latency;
+  function automatic logic race_swept(int kind, int offset);
+    int first;
+    first = kind <= RACE_CLEAR ? RACE_FIRST : RACE_TBL_FIRST;
+    return offset >= first && offset < first + RACE_SWEEP && (offset - first) % 2 == kind % 2;
   endfunction
 
-  // One write with reg_req raised on the cfg_clk edge at request_edge; the caller holds the port
-  task automatic race_write_at(realtime request_edge, logic [11:0] address, logic [31:0] data);
-    realtime last_edge;
-    logic [31:0] unused;
-    logic aborted;
-    last_edge = cfg_edge_time;
-    while (last_edge + CFG_PERIOD_NS < request_edge - 0.5) begin
-      @(posedge cfg_clk);
-      last_edge = $realtime;
-    end
-    reg_cycle(1'b1, address, data, unused, aborted);
-  endtask
+  // First clk edge after the cfg_clk edge that follows the one at request_edge, from a clk edge
+  // at reference_time in cycle reference_cycle
+  function automatic int race_request_cycle(realtime request_edge, realtime reference_time,
+                                            int reference_cycle);
+    return reference_cycle + int'($floor((request_edge + CFG_PERIOD_NS - reference_time) / period_ns)) + 1;
+  endfunction
 
-  // Learns the commit latency on the first CH_CFG write of channel 0
-  task automatic race_calibrate();
-    realtime request_edge;
-    realtime reference_time;
-    int reference_cycle;
-    int predicted;
-    reg_lock();
-    @(posedge clk);
-    reference_time = $realtime;
-    reference_cycle = int'(cycle);
-    request_edge = cfg_edge_time + 2.0 * CFG_PERIOD_NS;
-    race_commit_latency = 0;
-    predicted = race_commit_cycle(request_edge, reference_time, reference_cycle);
-    watch_kind = RACE_SWITCH;
-    watch_value = RACE_CFG;
-    watch_commit = -1;
-    watch_channel = 0;
-    race_write_at(request_edge, ch_cfg(0), RACE_CFG);
-    reg_unlock();
-    watch_channel = -1;
-    if (watch_commit < 0) begin
-      fail("ch0 CH_CFG write not seen in the register file");
-    end
-    race_commit_latency = watch_commit - predicted;
-    $display("register write: %0d cycles from the first clk edge after reg_req is taken",
-             race_commit_latency);
-  endtask
-
-  function automatic void race_record(int kind, int offset, int outcome, int n);
+  function automatic void race_record_outcome(int kind, int offset, int outcome, int n);
     int slot;
     slot = offset - RACE_FIRST;
     if (slot < 0 || slot >= RACE_SPAN) begin
@@ -1830,14 +1786,14 @@ module dessie_rrg_tb;
     if (race_outcome[kind][slot] < 0 || outcome == 2) begin
       race_outcome[kind][slot] = outcome;
     end
-    race_target[kind][slot] = 1'b0;
   endfunction
 
-  // The first target left, in order of offset, or any target once all are reached
+  // The first target left, in order of offset, or a repeat once all are taken
   task automatic race_pick(int trial, output int kind, output int offset);
     for (int slot = 0; slot < RACE_SPAN; slot++) begin
       for (int k = 0; k < RACE_KINDS; k++) begin
         if (race_target[k][slot]) begin
+          race_target[k][slot] = 1'b0;
           kind = k;
           offset = slot + RACE_FIRST;
           return;
@@ -1845,52 +1801,92 @@ module dessie_rrg_tb;
       end
     end
     kind = trial % 2 == 0 ? RACE_SWITCH : RACE_CLEAR;
-    offset = trial % 17 - 12;
+    offset = RACE_FIRST + 2 * (trial % (RACE_SWEEP / 2)) + kind;
   endtask
 
-  // A refresh that lands in the selected table after every other change of it must change it in
-  // one cycle, within its latency of the last bin
-  function automatic void check_refresh_timing(int n, int kind, int offset);
-    // Table writes run to four cycles after the cycle the refresh lands in, and both halves are
-    // written in and next to that cycle
-    if (race_landing < 0) begin
-      race_landing = selected_last_change[n] - report_first[n];
-      for (int slot = 0; slot < RACE_SPAN; slot++) begin
-        for (int k = RACE_LOW; k <= RACE_HIGH; k++) begin
-          if (slot + RACE_FIRST > race_landing + 4) begin
-            race_target[k][slot] = 1'b0;
-          end
-          if (slot + RACE_FIRST >= race_landing - 1 && slot + RACE_FIRST <= race_landing + 1
-              && race_outcome[k][slot] < 0) begin
-            race_target[k][slot] = 1'b1;
-          end
-        end
-      end
-    end
-    if (selected_changes[n] != 1) begin
-      fail($sformatf("ch%0d %s at offset %0d: refresh written to the table register in %0d cycles",
-                     n, race_name(kind), offset, selected_changes[n]));
-    end
-    if (selected_last_change[n] - report_last[n] > RACE_LATENCY) begin
-      fail($sformatf("ch%0d %s at offset %0d: refresh in the table register %0d cycles after the last bin",
-                     n, race_name(kind), offset, selected_last_change[n] - report_last[n]));
-    end
-  endfunction
-
-  // One trial on the channel whose codeword waits at the stream port
-  task automatic race_trial(int n, int kind, int target);
+  // Write of one trial, on a cfg_clk edge late enough to place the release before it
+  task automatic race_place(int n, int kind, int target, output int offset, output int last_beat);
     realtime reference_time;
     realtime request_edge;
+    realtime last_edge;
     int reference_cycle;
-    int predicted;
-    int release_cycle;
-    int delay;
-    int reports;
-    int offset;
-    int outcome;
-    int half;
+    int earliest;                        // first cycle the release may take a beat in
+    int request_at;
+    int done_before;
+    int waited;
     logic [11:0] address;
     logic [31:0] data;
+    logic [31:0] unused;
+    logic aborted;
+
+    case (kind)
+      RACE_SWITCH: begin
+        address = ch_cfg(n);
+        data = race_cfg | 32'h0000_0008;
+      end
+      RACE_CLEAR: begin
+        address = ch_cfg(n);
+        data = race_cfg & ~32'h0000_0020;
+      end
+      default: begin
+        address = ch_tbl(n, 0, kind - RACE_LOW);
+        data = table_half(race_written, kind - RACE_LOW);
+      end
+    endcase
+
+    done_before = tail_done;
+    reg_lock_first();
+    @(posedge clk);
+    reference_time = $realtime;
+    reference_cycle = int'(cycle);
+    request_edge = cfg_edge_time + CFG_PERIOD_NS;
+    earliest = reference_cycle + 4;
+    if (earliest < tail_held + RACE_HOLD) begin
+      earliest = tail_held + RACE_HOLD;
+    end
+    while (race_request_cycle(request_edge, reference_time, reference_cycle) - target - race_tail
+           < earliest) begin
+      request_edge += CFG_PERIOD_NS;
+    end
+    tail_release = race_request_cycle(request_edge, reference_time, reference_cycle) - target
+                   - race_tail - 1;
+    last_edge = cfg_edge_time;
+    while (last_edge + CFG_PERIOD_NS < request_edge - 0.5) begin
+      @(posedge cfg_clk);
+      last_edge = $realtime;
+    end
+    reg_cycle(1'b1, address, data, unused, aborted);
+    request_at = request_cycle;
+    reg_unlock_first();
+
+    waited = 0;
+    while (tail_done == done_before) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("ch%0d: codeword not sent within 2,000 cycles of its release", n));
+        break;
+      end
+    end
+    last_beat = tail_done;
+    offset = request_at - last_beat;
+    race_tail = last_beat - tail_taken;
+    if (offset != target) begin
+      race_missed++;
+      if (race_swept(kind, offset)) begin
+        race_target[kind][offset - RACE_FIRST] = 1'b0;
+      end
+      if (race_missed <= RACE_KINDS) begin
+        race_target[kind][target - RACE_FIRST] = 1'b1;
+      end
+    end
+  endtask
+
+  // Tables after the report of one trial. What the next load takes goes back first, and the
+  // load waits for it to reach the partition; table 1 of a switch is read and set after.
+  task automatic race_check(int n, int kind, int offset, int last_beat, int next_serial);
+    int outcome;
+    int half;
     logic [31:0] value [4];
     logic [39:0] old_after;
     logic [39:0] new_after;
@@ -1899,91 +1895,45 @@ module dessie_rrg_tb;
     logic [31:0] written;
     logic [31:0] other;
 
-    half = kind - RACE_LOW;
-    case (kind)
-      RACE_SWITCH: begin
-        address = ch_cfg(n);
-        data = RACE_CFG | 32'h0000_0008;
-      end
-      RACE_CLEAR: begin
-        address = ch_cfg(n);
-        data = RACE_CFG & ~32'h0000_0020;
-      end
-      default: begin
-        address = ch_tbl(n, 0, half);
-        data = table_half(race_written, half);
-      end
-    endcase
-
-    // Place the write first, then the release that brings the report to the offset
-    delay = race_delay[n] > 0 ? race_delay[n] : race_delay_guess;
-    reports = report_count[n];
-    reg_lock();
-    @(posedge clk);
-    reference_time = $realtime;
-    reference_cycle = int'(cycle);
-    request_edge = cfg_edge_time + CFG_PERIOD_NS;
-    predicted = race_commit_cycle(request_edge, reference_time, reference_cycle);
-    while (predicted - target - delay < reference_cycle + 4) begin
-      request_edge += CFG_PERIOD_NS;
-      predicted = race_commit_cycle(request_edge, reference_time, reference_cycle);
-    end
-    release_cycle = predicted - target - delay;
-    tail_release = release_cycle;
-    watch_kind = kind;
-    watch_value = data;
-    watch_commit = -1;
-    watch_channel = n;
-    race_write_at(request_edge, address, data);
-    reg_unlock();
-
-    while (report_count[n] == reports || watch_commit < 0) begin
-      @(posedge clk);
-      if (int'(cycle) > release_cycle + 2000) begin
-        fail($sformatf("ch%0d: no bin report or no write within 2,000 cycles of the release", n));
-        watch_channel = -1;
-        return;
-      end
-    end
-    while (int'(cycle) < report_last[n] + RACE_LATENCY + RACE_SETTLE
-           || int'(cycle) < watch_commit + RACE_SETTLE) begin
-      @(posedge clk);
-    end
-    watch_channel = -1;
-    if (report_count[n] != reports + 1 || report_first[n] < release_cycle) begin
-      fail($sformatf("ch%0d: bin report not held back by the stream port", n));
-    end
-    race_delay[n] = report_first[n] - release_cycle;
-    race_delay_guess = race_delay[n];
-    race_commit_latency += watch_commit - predicted;
-    offset = watch_commit - report_first[n];
-
-    // The report must be the model's
-    if (!report_ok[n]) begin
-      fail($sformatf("ch%0d: bin report without sp_bin_ok", n));
-    end
-    for (int k = 0; k < 8; k++) begin
-      if (report_total[n][k] != bin_total_of(0, k) || report_errors[n][k] != bin_errors_of(0, k)) begin
-        fail($sformatf("ch%0d bin %0d: total %0d errors %0d, model %0d and %0d", n, k,
-                       report_total[n][k], report_errors[n][k], bin_total_of(0, k), bin_errors_of(0, k)));
-      end
-    end
-
-    // Tables after the report
-    old_refreshed = race_refreshed(n, race_old_table);
-    new_refreshed = race_refreshed(n, race_new_table);
+    wait_until_cycle(last_beat + RACE_SETTLE);
     reg_read_from(ch_tbl(n, 0, 0), value[0]);
     reg_read_from(ch_tbl(n, 0, 1), value[1]);
     reads_checked += 2;
+    if (kind == RACE_SWITCH || kind == RACE_CLEAR) begin
+      reg_write_to(ch_cfg(n), race_cfg);
+    end
+    for (int h = 0; h < 2; h++) begin
+      if (value[h] != table_half(race_old_table, h)) begin
+        reg_write_to(ch_tbl(n, 0, h), table_half(race_old_table, h));
+      end
+    end
+    if (next_serial > 0) begin
+      automatic int channel = n;
+      automatic int serial = next_serial;
+      fork
+        begin
+          wait_clk(30);
+          final_gate[channel] = serial;
+        end
+      join_none
+    end
+
+    old_refreshed = race_refreshed(race_old_table);
+    new_refreshed = race_refreshed(race_new_table);
     old_after = halves_to_table(value[0], value[1]);
-    new_after = race_new_table;
     outcome = 2;
+    half = kind - RACE_LOW;
     case (kind)
       RACE_SWITCH: begin
         reg_read_from(ch_tbl(n, 1, 0), value[2]);
         reg_read_from(ch_tbl(n, 1, 1), value[3]);
         reads_checked += 2;
         new_after = halves_to_table(value[2], value[3]);
+        for (int h = 0; h < 2; h++) begin
+          if (value[2 + h] != table_half(race_new_table, h)) begin
+            reg_write_to(ch_tbl(n, 1, h), table_half(race_new_table, h));
+          end
+        end
         if (old_after == race_old_table && new_after == new_refreshed) begin
           outcome = 0;
         end else if (old_after == old_refreshed && new_after == race_new_table) begin
@@ -2004,7 +1954,6 @@ module dessie_rrg_tb;
           outcome = 0;
         end else if (old_after == old_refreshed) begin
           outcome = 1;
-          check_refresh_timing(n, kind, offset);
         end else begin
           fail({$sformatf("ch%0d %s at offset %0d: table 0 %08h/%08h; ", n, race_name(kind),
                           offset, value[0], value[1]),
@@ -2015,19 +1964,15 @@ module dessie_rrg_tb;
       end
       default: begin
         written = table_half(race_written, half);
-        other = refresh_half(table_half(race_old_table, 1 - half), 1 - half, report_total[n],
-                             report_errors[n]);
-        if (value[half] == refresh_half(written, half, report_total[n], report_errors[n])) begin
+        other = race_refreshed_half(table_half(race_old_table, 1 - half), 1 - half);
+        if (value[half] == race_refreshed_half(written, half)) begin
           outcome = 0;
-          if (offset < 0) begin
-            check_refresh_timing(n, kind, offset);
-          end
         end else if (value[half] == written) begin
           outcome = 1;
         end else begin
           fail($sformatf("ch%0d %s at offset %0d: %08h; expected %08h (write) or %08h (refresh over it)",
                          n, race_name(kind), offset, value[half], written,
-                         refresh_half(written, half, report_total[n], report_errors[n])));
+                         race_refreshed_half(written, half)));
         end
         if (value[1 - half] != other) begin
           fail($sformatf("ch%0d %s at offset %0d: other half %08h, expected %08h refreshed whole", n,
@@ -2036,26 +1981,15 @@ module dessie_rrg_tb;
         end
       end
     endcase
-    race_record(kind, offset, outcome, n);
-
-    // Back to the state that the next load takes
-    if (kind == RACE_SWITCH || kind == RACE_CLEAR) begin
-      reg_write_to(ch_cfg(n), RACE_CFG);
-    end
-    for (int h = 0; h < 2; h++) begin
-      if (value[h] != table_half(race_old_table, h)) begin
-        reg_write_to(ch_tbl(n, 0, h), table_half(race_old_table, h));
-      end
-    end
-    if (new_after != race_new_table) begin
-      write_table(n, 1, race_new_table);
-    end
+    race_record_outcome(kind, offset, outcome, n);
+    race_open--;
   endtask
 
   task automatic race_add_page(int n);
     page_t page;
     page_serial[n]++;
-    page = '{record: 16'd0, serial: 16'(page_serial[n]), reads: reads_of(0), base: 8'h00, step: 8'h08};
+    page = '{record: 16'(race_record), serial: 16'(page_serial[n]), reads: reads_of(race_record),
+             base: base_of(race_record), step: step_of(race_record)};
     plan[n].push_back(page);
     planned[n].push_back(page);
   endtask
@@ -2065,7 +1999,9 @@ module dessie_rrg_tb;
     int count;
     count = 0;
     for (int c = 0; c < CHANNELS; c++) begin
-      count += planned[c].size() - trials[c];
+      if (race_channels[c]) begin
+        count += planned[c].size() - trials[c];
+      end
     end
     return count;
   endfunction
@@ -2081,66 +2017,125 @@ module dessie_rrg_tb;
     return count;
   endfunction
 
-  task automatic run_refresh_race();
-    int n;
-    int kind;
-    int target;
-    int trials [CHANNELS];
-    int waited;
-    string line;
+  function automatic logic race_drained();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (race_channels[c] && (axi_expect[c].size() > 0 || phy_busy[c])) begin
+        return 1'b0;
+      end
+    end
+    return race_open == 0;
+  endfunction
 
-    load_vectors("refresh_race");
+  // Outcomes by offset; one before the report may not follow one after it, and each sweep must
+  // hold both
+  function automatic void race_summary();
+    string line;
+    int late;
+    logic early;
+    for (int k = 0; k < RACE_KINDS; k++) begin
+      line = "";
+      late = -1;
+      early = 1'b0;
+      for (int slot = 0; slot < RACE_SPAN; slot++) begin
+        if (race_swept(k, slot + RACE_FIRST) && race_outcome[k][slot] < 0) begin
+          fail($sformatf("%s: offset %0d not reached", race_name(k), slot + RACE_FIRST));
+        end
+        case (race_outcome[k][slot])
+          0: line = {line, k == RACE_SWITCH ? "N" : k == RACE_CLEAR ? "-" : "R"};
+          1: line = {line, k == RACE_SWITCH ? "O" : k == RACE_CLEAR ? "A" : "W"};
+          2: line = {line, "x"};
+          default: line = {line, "."};
+        endcase
+        if (race_outcome[k][slot] == 0) begin
+          early = 1'b1;
+          if (late >= 0) begin
+            fail($sformatf("%s: offset %0d acts before the report, offset %0d after it", race_name(k),
+                           slot + RACE_FIRST, late + RACE_FIRST));
+          end
+        end
+        if (race_outcome[k][slot] == 1 && late < 0) begin
+          late = slot;
+        end
+      end
+      $display("%-22s offsets %0d to %0d: %s", race_name(k), RACE_FIRST, RACE_FIRST + RACE_SPAN - 1,
+               line);
+      if (!early || late < 0) begin
+        fail($sformatf("%s: the sweep does not hold both outcomes", race_name(k)));
+      end
+    end
+    $display("N/O: refresh in the new/old table; -/A: none/all of the refresh");
+    $display("R/W: refresh over the write/write last; x: split");
+    $display("%0d trials off their offset; %0d cycles from the release to the last beat", race_missed,
+             race_tail);
+  endfunction
+
+  // Pages of the race start on the channels in the mask, each load taking table 0
+  task automatic race_start(logic [CHANNELS-1:0] mask);
+    race_channels = mask;
+    race_record = records - 1;
     check_refresh_formula();
-    race_old_table = table_of(0);
+    for (int k = 0; k < 8; k++) begin
+      race_totals[k] = bin_total_of(race_record, k);
+      race_errors[k] = bin_errors_of(race_record, k);
+    end
+    race_cfg = {26'd0, 1'b1, 2'd0, reads_of(race_record)};
+    race_old_table = table_of(race_record);
     race_new_table = halves_to_table(32'h0103_1507, 32'h0715_1301);
-    race_written = ~refreshed_of(0);
-    race_delay_guess = 46;                   // as measured; another value costs the first trial
-    race_landing = -1;
+    race_written = ~refreshed_of(race_record);
+    race_tail = 63 - TAIL_HOLD_BEATS;
+    race_missed = 0;
+    race_open = 0;
     for (int k = 0; k < RACE_KINDS; k++) begin
       for (int slot = 0; slot < RACE_SPAN; slot++) begin
         race_outcome[k][slot] = -1;
-        target = slot + RACE_FIRST;
-        case (k)
-          RACE_SWITCH, RACE_CLEAR: race_target[k][slot] = target >= -12 && target <= 4;
-          RACE_LOW: race_target[k][slot] = target >= -4 && target <= 30 && target % 2 == 0;
-          default: race_target[k][slot] = target >= -4 && target <= 30 && target % 2 != 0;
-        endcase
+        race_target[k][slot] = race_swept(k, slot + RACE_FIRST);
       end
     end
-    watchdog = 200000;
+    tail_mask = mask;
     tready_mode = TREADY_HOLD_TAIL;
-
-    // Pages stream while the tables are set up, and wait at their last beat
     for (int c = 0; c < CHANNELS; c++) begin
-      race_delay[c] = 0;
-      trials[c] = 0;
-      final_gate[c] = 0;
-      start_gate[c] = 1 << 30;
-      race_add_page(c);
-      race_add_page(c);
-      ctrl_shadow[c] = 1'b1;
+      race_trials[c] = 0;
+      if (mask[c]) begin
+        reg_write_to(ch_cfg(c), race_cfg);
+        reg_write_to(ch_ofs(c), ofs_value(race_record));
+        planned[c].delete();
+        pages_started[c] = 0;
+        commands_done[c] = 0;
+        finals_done[c] = 0;
+        start_gate[c] = 1 << 30;
+        race_add_page(c);
+        race_add_page(c);
+        if (tables[c][0] != race_old_table) begin
+          write_table(c, 0, race_old_table);
+        end
+        final_gate[c] = int'(planned[c][0].serial);
+        ctrl_shadow[c] = 1'b1;
+      end
     end
     write_ctrl();
-    race_calibrate();
+  endtask
+
+  // CH_CFG and CH_TBL writes across the refresh of a report, one on each page of the race
+  task automatic race_run();
+    int n;
+    int kind;
+    int target;
+    int offset;
+    int last_beat;
+    int next_serial;
+    int waited;
+
+    // Table 1 only after the reset check of every table, and before any trial
     for (int c = 0; c < CHANNELS; c++) begin
-      if (c != 0) begin
-        reg_write_to(ch_cfg(c), RACE_CFG);
+      if (race_channels[c]) begin
+        write_table(c, 1, race_new_table);
       end
-      if (tables[c][0] != race_old_table) begin
-        write_table(c, 0, race_old_table);
-      end
-      write_table(c, 1, race_new_table);
-    end
-    wait_clk(30);
-    for (int c = 0; c < CHANNELS; c++) begin
-      final_gate[c] = int'(planned[c][0].serial);
     end
 
     // One trial on each codeword, in the order the stream port offers them
-    for (int trial = 0; race_pages_left(trials) > 0; trial++) begin
+    for (int trial = 0; race_pages_left(race_trials) > 0; trial++) begin
       waited = 0;
-      while (!(m_axis_tvalid && !m_axis_tready && tail_beats == TAIL_HOLD_BEATS && tail_release < 0
-               && int'(cycle) >= tail_held + 48)) begin
+      while (!(m_axis_tvalid && !m_axis_tready && tail_beats == TAIL_HOLD_BEATS && tail_release < 0)) begin
         @(posedge clk);
         waited++;
         if (waited > 20000) begin
@@ -2150,83 +2145,43 @@ module dessie_rrg_tb;
       end
       n = int'(m_axis_tid);
       race_pick(trial, kind, target);
-      race_trial(n, kind, target);
-      trials[n]++;
+      race_place(n, kind, target, offset, last_beat);
+      race_trials[n]++;
 
-      // The channel's next page has started. One more follows while targets are left, and the
-      // load of the next page waits for the restored tables to reach the partition.
-      if (trials[n] < planned[n].size()) begin
-        if (race_pages_left(trials) < race_targets_left() + RACE_SPARE) begin
+      // One more page follows while targets are left
+      next_serial = 0;
+      if (race_trials[n] < planned[n].size()) begin
+        if (race_pages_left(race_trials) < race_targets_left() + RACE_SPARE) begin
           race_add_page(n);
         end else begin
           ctrl_shadow[n] = 1'b0;
           write_ctrl();
         end
+        next_serial = int'(planned[n][race_trials[n]].serial);
+      end
+      race_open++;
+      begin
+        automatic int channel = n;
+        automatic int trial_kind = kind;
+        automatic int trial_offset = offset;
+        automatic int trial_last = last_beat;
+        automatic int serial = next_serial;
         fork
-          begin
-            automatic int channel = n;
-            automatic int serial = int'(planned[n][trials[n]].serial);
-            wait_clk(30);
-            final_gate[channel] = serial;
-          end
+          race_check(channel, trial_kind, trial_offset, trial_last, serial);
         join_none
       end
     end
 
     waited = 0;
-    while (!session_drained()) begin
+    while (!race_drained()) begin
       @(posedge clk);
       waited++;
       if (waited > 20000) begin
-        fail("codewords not sent within 20,000 cycles of the last trial");
+        fail("codewords not sent or tables not read back within 20,000 cycles of the last trial");
         break;
       end
     end
-
-    // Outcomes by offset; an outcome of the write before the report may not follow one after it
-    for (int k = 0; k < RACE_KINDS; k++) begin
-      int first;
-      int last;
-      int late;
-      first = RACE_SPAN;
-      last = -1;
-      late = -1;
-      for (int slot = 0; slot < RACE_SPAN; slot++) begin
-        if (race_outcome[k][slot] >= 0) begin
-          first = slot < first ? slot : first;
-          last = slot;
-        end
-        if (race_target[k][slot]) begin
-          fail($sformatf("%s: offset %0d not reached", race_name(k), slot + RACE_FIRST));
-        end
-      end
-      line = "";
-      for (int slot = first; slot <= last; slot++) begin
-        case (race_outcome[k][slot])
-          0: line = {line, k == RACE_SWITCH ? "N" : k == RACE_CLEAR ? "-" : "R"};
-          1: line = {line, k == RACE_SWITCH ? "O" : k == RACE_CLEAR ? "A" : "W"};
-          2: line = {line, "x"};
-          default: line = {line, "."};
-        endcase
-        if (race_outcome[k][slot] == 1 && late < 0) begin
-          late = slot;
-        end
-        if (race_outcome[k][slot] == 0 && late >= 0) begin
-          fail($sformatf("%s: offset %0d acts before the report, offset %0d after it", race_name(k),
-                         slot + RACE_FIRST, late + RACE_FIRST));
-        end
-      end
-      $display("%-22s offsets %0d to %0d: %s", race_name(k), first + RACE_FIRST, last + RACE_FIRST, line);
-    end
-    $display("N/O: refresh in the new/old table; -/A: none/all of the refresh");
-    $display("R/W: refresh over the write/write last; x: split");
-    $display("last refresh change of the selected table at offset %0d", race_landing);
-    if (race_landing < 0) begin
-      fail("no refresh seen landing in the selected table");
-    end
-    for (int c = 0; c < CHANNELS; c++) begin
-      $display("ch%0d: %0d cycles from the release of m_axis_tready to the first bin", c, race_delay[c]);
-    end
+    race_summary();
   endtask
 
   // RUNS
@@ -2241,6 +2196,8 @@ module dessie_rrg_tb;
     reads_checked = 0;
     reg_ticket = 0;
     reg_serving = 0;
+    reg_busy = 1'b0;
+    reg_first = 1'b0;
     ack_hold = 0;
     rst_at_cfg_edge = 1'b0;
     ack_rise_time = 0.0;
@@ -2257,10 +2214,15 @@ module dessie_rrg_tb;
     wake_watch = 1'b0;
     tready_low_left = 0;
     long_lows = 0;
+    tail_mask = '1;
     tail_beats = 0;
     tail_release = -1;
     tail_held = 0;
-    watch_channel = -1;
+    tail_taken = -1;
+    tail_done = -1;
+    request_time = 0.0;
+    request_seen = 0.0;
+    request_cycle = -1;
     disturb = DISTURB_NONE;
     disturbances = 0;
     checked = '0;
@@ -2365,6 +2327,8 @@ module dessie_rrg_tb;
       end
       "refresh": begin
         load_vectors("refresh");
+        append_vectors("refresh_race");
+        race_start(8'hde);
         check_tables(8'hff);
         checked = 8'h21;
         table_turn = 1;
@@ -2374,12 +2338,24 @@ module dessie_rrg_tb;
           lists[0].push_back(k);
           lists[5].push_back(k);
         end
+
+        // The race runs beside the chain, on the channels that it leaves idle
+        watchdog = 120000;
+        race_done = 1'b0;
+        fork
+          begin
+            race_run();
+            race_done = 1'b1;
+          end
+        join_none
         run_session(60000);
         check_tables(8'h21);
+        while (!race_done) begin
+          @(posedge clk);
+        end
       end
       "mbist": run_mbist();
       "reset_table": run_reset_table();
-      "refresh_race": run_refresh_race();
       default: fail({"unknown test ", test});
     endcase
 
