@@ -169,13 +169,12 @@ Not yet delivered
 The partition is routed and its views are built by ``make views-ch``. Its
 LEF and Liberty are kept under ``views/rrg_channel/``, and sign-off holds
 them to each new build. The partition is not signed off yet: one router
-violation at an SRAM pin and hold at one FF endpoint into one SRAM, by
-0.2 ps, are open (``signoff/pending``). The top is routed (r32), and its
-GDS, LEF, Liberty, netlist, SPEF and SDC are built by ``make views-top``;
-its LEF and Liberty are kept under ``views/dessie_rrg/``. The top is not
-signed off:
+violation at an SRAM pin is open (``signoff/pending``). The top's views
+from r32's layout predate the table refresh repair and were written in
+the flow's merged mode; its LEF and Liberty under ``views/dessie_rrg/``
+are those. The top is being laid out again and is not signed off:
 
-* Setup, hold, slew and the clock's skew and slew at the top miss
+* On r32's layout, setup, hold, slew and the clock's skew and slew at the top missed
   (``signoff/pending``), so the top's Liberty describes a layout that
   does not meet 800 MHz yet.
 * IR: the project's in-place analysis gives at most 4.72 mV at the

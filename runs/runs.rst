@@ -246,6 +246,14 @@ r32   dessie_rrg   dd07b8c   global      30% of nets by    -16.9     -110      -
                                          (scratch); write
                                          data guides
                                          still M2 to M4
+r33   dessie_rrg   a656305   clock tree  LVT delay chains, -38.7     -102      +7.3  --        --   --
+                                         SS-FF drift 4.3
+                                         ps (RVT 14.5)
+r33   dessie_rrg   9f22b0d   global      1 gcell over,     -254.1    -50,558   -152  1         --   --
+                             route       unrepaired
+r33   rrg_channel  9f22b0d   sign-off    every check but   +35.9     0         +5.3  0         1    21,161
+                                         routing (1 M4
+                                         short at an SRAM)
 ===== ============ ========= =========== ================= ========= ========= ===== ========= ==== =========
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/rrg_channel.toml
@@ -269,4 +277,5 @@ Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,
 ``r29_top_fanout_trees_partition_eco_estimate.rst``,
 ``r30_cloned_gate_trees_partition_port_leaves.rst``,
 ``r31_top_full_reroute_partition_parallel_port_leaves.rst``,
-``r32_top_eco_signoff.rst``.
+``r32_top_eco_signoff.rst``,
+``r33_refresh_event_lvt_chains_mode_views.rst``.

@@ -22,27 +22,27 @@ cross in four 18-bit beats and the selected table one entry a cycle
 (review finding C11), where the threshold fit's weight and the register
 reads are selected in the channel register blocks, chained along the spine
 and registered there. The partition's RTL changed last at commit
-`f8755f2`, where the root clock gate gets its own force register.
+`f8755f2`, where the root clock gate gets its own force register, and the
+top's at commit `2889251`, where a table refresh became one event.
 
-Both levels were built from synthesis on this machine (r30), and both
-routed databases were patched by ECOs since (r30, r31, r32). `signoff`
-on the partition's latest layout (flow of `f780bd5`, r31) passes 27
-checks: DRC, LVS, equivalence, electrical, clocks (port register spread
-59.7 ps against 62.5, clock slew 49.1 ps against 60), IR, power, every
-gate-level run (BIST included), the mutants and the run record among
-them. Two misses stay open, each of the size that the ECO's full route
-moves from run to run: hold at one FF endpoint by 0.2 ps, and one M4
-spacing at an SRAM pin. The top is routed to the end (r32, flow of
-`75da3d4`): its ECO cleared the supply stubs that blocked the north
-partitions' pins and routed clean, and its GDS and views are built.
-`signoff` on it without drc (r32) passes 19 checks, LVS, routing,
-equivalence and all 24 gate-level runs among them, and fails setup
-(-143.3 ps on the register port's write data, and the scan inputs in
-func mode), hold (-71.9 ps), slew, clock skew and slew, IR, structure,
-the abstract's obstructions, levels and the run record. Its IR reads
-6.2% of 0.7 V against the top's 1.0% because it feeds each partition's
+Both levels were rebuilt from synthesis on a replaced machine with the RTL
+of `2889251` and the flow of `9f22b0d` (r33). `signoff` on the
+partition's new layout passes every check but routing: DRC, LVS,
+equivalence, setup (+35.9 ps at SS), hold (+5.3 ps at FF), electrical,
+clocks, IR, power, all 20 gate-level runs (BIST included), the mutants,
+the run record and the rebuilt views among them. One M4 short at an
+SRAM pin, which the ECO's full route left, keeps routing open. The top of r33 was in its
+detailed route at the last commit; its ECO, GDS, views and `signoff`
+have not run. The top's `signoff` figures below are therefore of r32's
+layout (flow of `75da3d4`, RTL before `2889251`, RVT delay chains), which
+the build folder no longer holds: it passed 19 checks without drc, LVS,
+routing, equivalence and all 24 gate-level runs among them, and failed
+setup (-143.3 ps on the register port's write data, and the scan inputs
+in func mode), hold (-71.9 ps), slew, clock skew and slew, IR, structure,
+the abstract's obstructions, levels and the run record. Its IR read 6.2%
+of 0.7 V against the top's 1.0% because `signoff` feeds each partition's
 current at the middle of its strap-long supply pins; the project's
-in-place script, which spreads it along the straps, reads a worst sum of
+in-place script, which spreads it along the straps, read a worst sum of
 7.04 mV (1.01%) at 1.25 times the load against 21 mV, and stands in
 (r32).
 Each figure names the run record in `runs/` that made it and the commit
@@ -50,25 +50,25 @@ it ran on.
 
 | Target | Specification | `rrg_channel` | `dessie_rrg` | Source |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.25 ns | setup WNS +37.7 ps, `signoff` on the routed layout (`f780bd5`) | `signoff` on the routed layout: setup -143.3 ps on the register port's write data into `u_reg_file` (418 of 464 endpoints), -1,417.8 ps from `scan_in` into the partitions in func mode (`75da3d4`) | r31, r32 |
-| Hold at SS and FF | met | `signoff`: met at SS and TT; 1 of 81,211 endpoints at FF by 0.2 ps, into `u_post4/u_mem` (`f780bd5`) | `signoff`: -71.9 ps at SS (412 endpoints, partition outputs into the spine), -39.3 ps at FF (577) after the ECO (`75da3d4`) | r31, r32 |
-| Register latency at SS | within about 100 ps | port registers within 59.7 ps of the mean (480.6 ps at SS), inside the 62.5 ps bound; clock slew 49.1 ps at TT (`signoff`, `f780bd5`) | `clk` from 559.5 to 1,377.8 ps; port registers up to 71.9 ps from the mean (bound 62.5), clock slew 115.6 ps at TT on 74 pins (`signoff`, `75da3d4`) | r31, r32 |
+| Core clock at SS, 5% OCV | 1.25 ns | setup WNS +35.9 ps, `signoff` on r33's routed layout (`9f22b0d`) | `signoff` on the routed layout: setup -143.3 ps on the register port's write data into `u_reg_file` (418 of 464 endpoints), -1,417.8 ps from `scan_in` into the partitions in func mode (`75da3d4`) | r33, r32 |
+| Hold at SS and FF | met | `signoff`: met at every corner and mode, +13.4 ps at SS, +5.3 ps at FF (`9f22b0d`) | `signoff`: -71.9 ps at SS (412 endpoints, partition outputs into the spine), -39.3 ps at FF (577) after the ECO (`75da3d4`) | r33, r32 |
+| Register latency at SS | within about 100 ps | `signoff` clocks PASS, 15 of 15 items, port register spread and clock slew among them (`9f22b0d`) | `clk` from 559.5 to 1,377.8 ps; port registers up to 71.9 ps from the mean (bound 62.5), clock slew 115.6 ps at TT on 74 pins (`signoff`, `75da3d4`) | r33, r32 |
 | Constraints, every mode and corner | budgets, 38/8 ps, derates | `signoff --early` PASS (sdc, constrained, exceptions, `d5a63b7`) | `signoff --early` PASS on the netlist | r20, CI |
-| Benches, every run | pass | 13 of 13 items pass (`signoff`, `f780bd5`) | 16 of 16 items pass (`signoff`, `75da3d4`) | r31, r32 |
-| Coverage | 90% of lines and branches | 100% and 100% (927 lines, 398 branches), 2 points excluded (`signoff`, `f780bd5`) | 100% and 100% (1,425 lines, 610 branches), 7 exclusions (`d189e12`) | r31, `make function-top` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`signoff`, `f780bd5`) | 28 of 30, 14 of 20 (`d189e12`) | r31, `make function-top` |
+| Benches, every run | pass | 13 of 13 items pass (`signoff`, `9f22b0d`) | 16 of 16 items pass (`signoff`, `75da3d4`) | r33, r32 |
+| Coverage | 90% of lines and branches | 100% and 100%, 2 points excluded (`signoff`, `9f22b0d`) | 100% and 100%, 7 exclusions (`10c3b1f`, CI rehearsal) | r33, `make function-top` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`signoff`, `9f22b0d`) | 29 of 30, 14 of 20 (`10c3b1f`, CI rehearsal) | r33, `make function-top` |
 | Four-state reset | control outputs known | 17 of 17 (`d189e12`) | 8 of 8 (`d189e12`) | `make four-state` |
 | Iteration at 64 lanes | 576 cycles or less | 544 (1,088 at 32 lanes) | 544 | `test=virus` |
 | Layer turnaround | 8 cycles or less | 8 | 8 | `test=virus` |
 | Synthesized cells | 1.5 x planned (94,000 partition) | 93,819 cells, buffers and ties aside, `signoff` size PASS (`d189e12`) | 44,027 cells, buffers included | r27, r01 |
 | SLVT share | 28% or less | 17.4% of the routed layout's cells (`b86f8e6`, r30; not counted on r31's ECO) | 20.9% after placement | r30, r04 |
 | Die outline | frozen at the RTL freeze | 269.136 x 179.280 um (48,251 um2), 53.0% at synthesis | 1,117.152 x 384.480 um (429,523 um2) | floorplan |
-| Global route | no overflow | none, 30.55% of the derated tracks, with M6 left to the top in a 60 um strip (`b86f8e6`) | none after 20 iterations with resistance-aware layer assignment, 10.37% of the tracks, setup -26.1 ps on the estimate (`f780bd5`); after `repair_design` every route read about -370 ps, and the top now keeps the first route unrepaired (`42ad146`) | r30, r31 |
+| Global route | no overflow | none, 30.54% of the derated tracks, with M6 left to the top in a 60 um strip (`9f22b0d`) | none after 20 iterations with resistance-aware layer assignment, 10.37% of the tracks, setup -26.1 ps on the estimate (`f780bd5`); after `repair_design` every route read about -370 ps, and the top now keeps the first route unrepaired (`42ad146`) | r33, r31 |
 | Scan shift | every chain | 4 chains through 19 lockup latches, with the top | 34 of 34 chains, 665 lockup latches, placed database | `make scan-shift-top` |
-| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.7 mW, every pin annotated): 2.18 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins, so 2.73 mV (0.39%) at 1.25 x; the worst lies beside the posterior macros, not at the rotators (`make lane-array-ir`) (`f780bd5`) | `make ir-in-place`, standing in for `signoff`'s ir (a `tool:` row in `signoff/pending`): at 1.25 x, 4.33 mV VDD and 4.72 mV VSS at the partition pins (0.54% at 1.0 x, share 1.0%), worst sum 7.04 mV (1.01%) against 21 mV; `signoff` feeds each partition's current at the middle of its strap-long M6 pins and reads 6.20% and 6.39% at 1.0 x (`75da3d4`) | r31, r32 |
+| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.7 mW): 2.19 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins, so 2.74 mV (0.39%) at 1.25 x (`9f22b0d`); the worst lies beside the posterior macros, not at the rotators (`make lane-array-ir`, r31) | `make ir-in-place`, standing in for `signoff`'s ir (a `tool:` row in `signoff/pending`): at 1.25 x, 4.33 mV VDD and 4.72 mV VSS at the partition pins (0.54% at 1.0 x, share 1.0%), worst sum 7.04 mV (1.01%) against 21 mV; `signoff` feeds each partition's current at the middle of its strap-long M6 pins and reads 6.20% and 6.39% at 1.0 x (`75da3d4`) | r33, r32 |
 | Idle cell power | 15% of full load | 2.09% of the block's virus power (13.4 of 639.9 mW at TT, top and eight partitions, clock tree in), routed databases of r31 and r32 | same figure | `make idle-power`, r32 |
-| BIST on the final netlist | pass | the routed netlist passes all 10 `signoff` gate-level runs from every start, BIST included, as does the synthesized one (`f780bd5`) | all 24 `signoff` gate-level runs pass on the routed netlist, BIST included (`75da3d4`) | r31, r32 |
-| DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS; routing open on one M4 spacing at `u_post5/u_mem` that the ECO's route left; GDS and views built, LEF and Liberty committed under `views/` and held to the rebuilt ones (`f780bd5`) | `signoff` LVS, routing, equivalence and rtl PASS; DRC not run yet; GDS and views built, LEF and Liberty committed under `views/dessie_rrg/` and held to the rebuilt ones (`75da3d4`) | r31, r32 |
+| BIST on the final netlist | pass | the routed netlist passes all 20 `signoff` gate-level runs, BIST included (`9f22b0d`) | all 24 `signoff` gate-level runs pass on the routed netlist, BIST included (`75da3d4`) | r33, r32 |
+| DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS; routing open on one M4 short between `net6923` and `u_post5/u_mem`'s pins that the ECO's full route left; GDS and views built by mode, LEF and Liberty committed under `views/` and held to the rebuilt ones (`9f22b0d`) | `signoff` LVS, routing, equivalence and rtl PASS; DRC not run yet; GDS and views built, LEF and Liberty committed under `views/dessie_rrg/` and held to the rebuilt ones (`75da3d4`) | r33, r32 |
 
 ## Status
 
@@ -206,25 +206,60 @@ Closed:
   levels, with the benches' idle and virus runs on the final netlists,
   the block's standard cells take 2.09% of their virus power when every
   channel is parked (limit 15%).
+- A table refresh is one event (`2889251`, r33): the refresh unit takes
+  `CH_CFG.table` and `CH_CFG.refresh` with a report's first bin and writes
+  all of its entries in one cycle, so a `CH_TBL` write in that cycle wins
+  for the whole register. The top bench's `refresh` run sweeps `CH_CFG`
+  and `CH_TBL` writes across the report from the ports; it fails 10
+  trials on the RTL before and passes on `2889251`.
+- The top's delay chains are LVT like the partition's tree (`625fb07`,
+  r33). `make clock-alignment` on the top's clock tree database gives the
+  spine's offset from the partitions' port registers as -18.4 ps at SS
+  and -14.1 ps at FF (RVT chains: -17.2 and -31.7 ps), a drift of 4.3 ps
+  against the check's 10.
+- The hand-off views are written by mode (`a656305`): Liberty under func
+  mode's constraints, and `NAME_func.sdc`, `NAME_shift.sdc` and
+  `NAME_mbist.sdc`, each from its mode file, each read back into a fresh
+  `sta` session on the final netlist with nothing unmatched (a copy with
+  one missing pin fails the check).
+- The interface, plan and integration notes settle the cases that a
+  reader had to guess, give the bump array as built (22 x 7, 77 a rail)
+  and the codeword period with the narrowed spine (11,520 cycles,
+  0.57 Gb/s a channel) (`eea11d7`).
 
 Open (each with its figure in `signoff/pending` where `signoff` checks it):
 
-- Partition, on r31's layout (flow `f780bd5`): `signoff` leaves hold at
-  one of 81,211 FF endpoints by 0.2 ps (`u_decoder/write_word[263]` into
-  `u_post4/u_mem`) and one M4 spacing between `post_rdata[295]` and
-  `u_post5/u_mem`'s pins open. Both come from the ECO's full route of
-  every net, which moved the hold path after the ECO repaired it against
-  40 ps of uncertainty at the SRAMs, and ended on the same marker as r27's
-  and r29's detailed routes, where r30's second ECO route had ended clean.
-  A second ECO pass on r31's routed partition (r32), routed
-  incrementally, stopped three times on pins without an access point far
-  from its 8 changes; a second pass with a full route is next.
+- Partition, on r33's layout (flow `9f22b0d`): `signoff` passes every
+  check but routing, which finds one M4 short between `net6923` and
+  `u_post5/u_mem`'s pins at (27.692, 45.324) um, left by the ECO's full
+  route of every net. A marker at the same macro edge ended r27's, r29's
+  and r31's routes too; r30's second ECO route had ended clean, and a
+  second pass routed incrementally on r31 (r32) stopped three times on
+  pins without an access point. The 756 hold buffers that r33's ECO put
+  at the SRAMs' write data pins (against 40 ps of uncertainty there) are
+  near that edge; the cause was not traced.
+- The top of r33 (RTL of `2889251`, flow of `9f22b0d`): the global
+  route ended one gcell over (bound 3) and its estimate, left unrepaired
+  as the top's settings ask, read setup -254.1 ps (the register port's
+  write data into `u_reg_file`, the threshold fit, `rst_n` into `u_ch5`)
+  and hold -128.0 ps at SS and -151.8 ps at FF. The detailed route was
+  running at the last commit; the ECO, GDS, views, the view SDC check and
+  `signoff` on it have not run, so the top's rows in `signoff/pending`
+  and the figures below are still r32's.
+- The spine is clocked about 18 ps ahead of the partitions' port
+  registers at SS and 14 ps at FF (r33, clock tree stage), since its
+  branches are balanced to the partition view's largest clock tree path
+  (555.4 ps) and not to the port registers' mean.
+- The partition's Liberty keeps `scan_in`'s setup and hold arcs under
+  func mode's constraints, since the scan flop's arcs on its scan input
+  carry no condition on its scan enable; at the top they gave r32's
+  func-mode misses from `scan_in` into the partitions.
 - Dangling cells: after the partition's clock tree repair some nets have
   a driver and no load (56 in r24: repair buffers, tie cells and a clock
   leaf buffer whose sinks moved to port-register leaves). The flow does
   not remove them yet; they were not counted again on r27.
-- The top, on r32's routed layout (`signoff` without drc; each item in
-  `signoff/pending`):
+- The top, on r32's routed layout, which the build folder no longer
+  holds (`signoff` without drc; each item in `signoff/pending`):
   - setup -143.3 ps at SS on the register port's write data into
     `u_reg_file` (418 of 464 endpoints), whose spine nets the detailed
     route laid on M4 and below; a global route with 30% of nets assigned
@@ -264,28 +299,27 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
 - Flat timing across the hierarchy, and the requirements' clock gate hot
   spot and insertion delay risks, were not run on the routed top yet.
 - Mutants that survive the benches (the bars are met). At the top
-  (`make function-top` on `d189e12`): 28 of 30 and 14 of 20, with the
-  control count on its bar. Survivors: `discard` stuck at 1 (every access
-  runs twice with the same result); one partition's `mbist_done` bit in
+  (`make function-top` in the CI rehearsal of `10c3b1f`): 29 of 30 and 14 of 20, with the
+  control count on its bar. Survivors: one partition's `mbist_done` bit in
   the AND (equal to its column neighbour's); an early `element_end` in one
   partition's BIST (the macros have no faults); a pipe stage's value
   after `skid_valid <= 1'b1` stuck at 1, which is the value that statement
   already gives; three decoder sequencer control mutants (a constant bit
   in a reset condition, `busy && live` stuck at 1, a reset condition stuck
-  at 0), which differ from the earlier run's three and were not examined
-  one by one; and the table
+  at 0), which were not examined one by one; and the table
   sender's reset removed, which escapes `+test=reset_table` because a core
   reset of the 16 cycles that the interface requires lets the cut round
   finish into a receiver still in reset; `make unit-spine`, whose resets
   are 1 to 3 cycles, fails on it. The control sample changes with the
-  design. In the partition (`signoff` on `b86f8e6`): 27 of 30 and 17 of 20.
+  design. In the partition (`signoff` on `b86f8e6` and again on r33's
+  layout, `9f22b0d`): 27 of 30 and 17 of 20, with the same survivors.
   Survivors in the whole sample: a lane gate's test pin stuck at 1 (power
   only), a constant bit in the decoder sequencer's `sum_valid` reset
   condition and one bit of its `back_iteration` register inverted; in the
   control sample: the sequencer's `accept` condition for
   `offset_setting`, a constant bit in its `old_valid` reset condition,
   and the bin statistics' `hard_valid` reset stuck off. These were not
-  examined one by one on `b86f8e6`. The
+  examined one by one. The
   top's bench runs take 46 s in all, and `signoff` notes that over 40 s
   slows the gate-level and mutant runs.
 - CI time (design review C8): the CI of `a707d67` took 28 minutes
@@ -329,14 +363,15 @@ checkout is reused where it is still current.
 | `make ci` | Everything above, with a `N passed, N failed` summary |
 | `make place-ch`, `make place-top` | Flow through detailed placement, into `build/` |
 | `make eco-ch`, `make eco-top` | ECO on the routed database: late netlist patch, names, supply stubs at block pins (top), clock leaves, slew drivers, hold |
-| `make eco2-ch` | A second ECO pass on the partition's routed ECO database, routed incrementally (not in the flow's chain) |
+| `make eco2-ch` | A second ECO pass on the partition's routed ECO database, routed incrementally; not in the flow's chain, last run at `ac8f83d` on r31's layout (the top's second pass, `ECO_PASS=2`, likewise on r32's) |
 | `make final-ch`, `make final-top` | Flow to the routed database and GDS |
-| `make views-ch`, `make views-top` | Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make views-ch`, `make views-top` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF under func mode's constraints, and the SDC of each mode, each read back into a fresh `sta` session on the netlist (`make check-view-sdc-ch`, `make check-view-sdc-top`) |
 | `make commit-views-ch`, `make commit-views-top` | Copy each level's LEF and Liberty under `views/` |
 | `make power-up-ch`, `make power-up-top` | RTL benches from all-zeros and all-ones register state |
 | `make drc-windows-ch` | Each window that `signoff`'s drc marked, checked again from the full GDS with a halo |
 | `make unit-spine` | Unit bench of the spine's narrowing, widening and table transfer |
 | `make slvt-share`, `make check-top-floorplan`, `make flat-timing` | The project's own checks on the sign-off runs' layouts |
+| `make clock-alignment` | Mean clock arrival of the spine's registers against the partitions' port registers at SS and FF, on the clock tree stage's databases; fails when the offset drifts by over 10 ps between the corners |
 | `make ir-trial` | Grid-only IR trial of the top at the estimated virus power |
 | `make signoff` | Both levels to GDS and views, `signoff` on each, then the own checks |
 | `make model`, `make cases` | Regenerate the code package and the test vectors |
