@@ -110,6 +110,19 @@ Top, clock tree repair           setup -38.7 ps, hold +11.3 ps SS, +7.3 ps FF
 Top, global route (first)        1 gcell over (bound 3) after 56 min at 4
                                  threads; then EST-0005 after
                                  ``repair_antennas``
+Top, global route (``9f22b0d``)  1 gcell over again, at 5 threads;
+                                 estimate left unrepaired: setup -254.1 ps
+                                 (register port write data into
+                                 ``u_reg_file``), hold -128.0 ps SS,
+                                 -151.8 ps FF
+Top, detailed route              21 violations from iteration 40 to 55 at
+                                 least, most of them M5 shorts and
+                                 end-of-line keep-outs against VDD at
+                                 y = 382.444 um, 0.124 um above the north
+                                 partitions' M5 pins, where r32's first
+                                 route also ended and which its ECO clears
+                                 (``flow/common/pin_straps.tcl``); still
+                                 running at this record
 ================================ =============================================
 
 Sign-off of the partition
