@@ -33,6 +33,9 @@ Each SDC is read into a fresh timing session on the final netlist when the
 views are built, and must match every object that it names. The Liberty
 models keep the setup and hold arcs of ``scan_in`` in func mode, because the
 scan flop's arcs on its scan input carry no condition on its scan enable.
+They have no arcs to ``scan_out``, which func mode holds at 0, so a shift-mode
+timing run that uses them leaves the scan outputs of the partitions, and the
+top's ``scan_out`` ports behind them, untimed.
 
 The Liberty corners are those of the kit:
 
@@ -170,13 +173,14 @@ The partition is routed and its views are built by ``make views-ch``. Its
 LEF and Liberty are kept under ``views/rrg_channel/``, and sign-off holds
 them to each new build. The partition is not signed off yet: one router
 violation at an SRAM pin is open (``signoff/pending``). The top's views
-from r32's layout predate the table refresh repair and were written in
-the flow's merged mode; its LEF and Liberty under ``views/dessie_rrg/``
-are those. The top is being laid out again and is not signed off:
+under ``views/dessie_rrg/`` are those of r33's routed layout, with the
+table refresh repair, written by mode. The top is not signed off:
 
-* On r32's layout, setup, hold, slew and the clock's skew and slew at the top missed
+* Setup, hold, slew and the clock's skew and slew at the top miss
   (``signoff/pending``), so the top's Liberty describes a layout that
   does not meet 800 MHz yet.
+* Shift-mode timing at the top does not reach the partitions' scan
+  outputs, since the partition's Liberty has no arc to them (above).
 * IR: the project's in-place analysis gives at most 4.72 mV at the
   partition pins and a worst sum of 7.04 mV (1.01% of 0.7 V) at 1.25
   times the virus load, against 21 mV. ``signoff``'s ir reads 6.2% (VDD)
@@ -185,4 +189,4 @@ are those. The top is being laid out again and is not signed off:
   open (``signoff/pending``).
 * The top's scan chain lengths and order may change with the next
   layout.
-* DRC of the top's GDS has not been run.
+* DRC of the top's GDS has not finished a run.

@@ -115,14 +115,35 @@ Top, global route (``9f22b0d``)  1 gcell over again, at 5 threads;
                                  (register port write data into
                                  ``u_reg_file``), hold -128.0 ps SS,
                                  -151.8 ps FF
-Top, detailed route              21 violations from iteration 40 to 55 at
-                                 least, most of them M5 shorts and
-                                 end-of-line keep-outs against VDD at
-                                 y = 382.444 um, 0.124 um above the north
-                                 partitions' M5 pins, where r32's first
-                                 route also ended and which its ECO clears
-                                 (``flow/common/pin_straps.tcl``); still
-                                 running at this record
+Top, detailed route              stopped by the session's end at pass 55 of
+                                 64 with 21 violations; run again at 11
+                                 threads: 54 min, 7.3 GB peak, 18 violations
+                                 left, 16 of them against VDD at y =
+                                 382.444 um, 0.124 um above the north
+                                 partitions' M5 pins, 2 shorts of
+                                 ``net6546`` against ``u_ch2``'s edge
+Top, ECO (14 threads)            before it, on the routed extraction with
+                                 the partition's routed views: setup
+                                 -385.3 ps, hold -213.0 ps SS, -168.7 ps
+                                 FF, 2,778 slew and capacitance pins over;
+                                 15 VDD stubs removed (19 pins' nets), 108
+                                 clock leaves split (290 buffers), 372
+                                 drivers resized (7 with no stronger
+                                 cell), hold repaired to -110.6 ps SS and
+                                 -108.8 ps FF on estimates; 4,019 cells
+                                 changed, 7,202 nets and 40,999 beside
+                                 them routed again; incremental global
+                                 route 17 gcells over (bound 20); detailed
+                                 route clean in 48 min at 16.2 GB, no
+                                 antenna violation
+Top, final (flow report)         setup -384.5 ps (register port write
+                                 data into ``u_reg_file``), hold -228.1 ps
+                                 SS, -152.4 ps FF (TNS -53.96 ns), 52 slew
+                                 and capacitance pins over, up to
+                                 629.8 ps at ``g_spine[6].u_narrow``
+Top, views                       the three mode SDC files pass the view SDC
+                                 check on the final netlist, and the copy
+                                 with a missing pin fails it
 ================================ =============================================
 
 Sign-off of the partition
@@ -157,13 +178,92 @@ routing     OPEN    1 M4 short, ``net6923`` against ``u_post5/u_mem`` at
                     (27.692, 45.324) um
 =========== ======= =============================================================
 
+The partition's full run was repeated on the same layout after the top's
+ECO (``-j 4``, 73 minutes beside the top's ECO), so that the top's levels
+check reads a current report: ``SIGNOFF OPEN rrg_channel (not signed
+off): 29 passed; open: routing``.
+
+A trial for the M4 short, outside the flow: the ECO's database with a
+blockage over the marker on M4, ``net6923``'s wire removed and the router
+run again. The wire is a jog from an M5 run over the SRAM's edge down to
+M4 at x = 27.708 um, 0.044 um inside the SRAM's M4 supply shapes. The
+incremental route stopped after 20 minutes at 4 threads, 41.9 GB, on a
+scan enable pin without an access point in ``g_lane[21]`` (DRT-1231), as
+r31's second pass had. The same with every net's wire removed reached
+46,079 violations after its first pass, as the ECO's full route had, and
+was stopped for time; the short stays open.
+
+Top: routed clock alignment
+---------------------------
+
+``make clock-alignment`` on the routed databases (the partition's ECO
+database and routed views, the top's detailed route database before its
+ECO), on placement estimates as on the clock tree stage's databases:
+spine registers -7.5 ps from the partitions' 150 port registers at SS and
+-2.2 ps at FF, a drift of 5.3 ps (bound 10), PASS. Boundary hold on that
+estimate: +128.2 ps into the partitions at SS, +30.4 ps at FF; -68.3 ps
+out of them at SS, -65.1 ps at FF.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/dessie_rrg.toml -D partition=hardened -j 7`` with
+every check but drc (``--only``), on r33's routed top with the
+partition's routed views, took 40 minutes; drc ran on its own after it::
+
+    SIGNOFF FAIL dessie_rrg (not signed off): 21 passed; failed: constrained;
+    open: structure, macros, ir, slack, clocks, electrical, levels, record;
+    not applicable: frozen, antenna, faults; not run: drc
+
+=========== ======= =============================================================
+Check       Result  Figure
+=========== ======= =============================================================
+lvs         PASS    7 of 7
+routing     PASS    6 of 6, no router violation
+equiv, rtl  PASS    6 of 6 each
+gatesim     PASS    24 of 24, BIST included
+bench       PASS    16 of 16
+coverage    PASS    7 of 7, 100% of lines and branches
+mutants     PASS    29 of 30 and 14 of 20
+power       PASS    1,127.4 mW, each partition at its own run's 139.7 mW
+constrained FAIL    shift: 32 ``scan_out`` ports unconstrained
+slack       OPEN    setup -1,742.9 ps at SS (func, ``scan_in[13]`` into
+                    ``u_ch3``), 850 of 25,398 endpoints; hold -228.1 ps at SS,
+                    -152.4 ps at FF (2,038 endpoints); output setup -122.0 ps
+                    at ``m_axis_tuser[1]``; shift setup +155.6 ps
+electrical  OPEN    52 pins over 320 ps at SS, up to 629.8 ps
+clocks      OPEN    port registers up to 191.4 ps from the mean (141 of 153);
+                    clock slew 102.1 ps at TT on 85 pins
+ir          OPEN    6.196% VDD, 6.390% VSS (``tool:`` row)
+structure   OPEN    10 repeater inputs open
+macros      OPEN    12 obstruction differences from the clock tree abstract
+levels      OPEN    the partition's run is OPEN (routing)
+record      OPEN    no row for the top
+=========== ======= =============================================================
+
+``constrained`` is new. The partition's Liberty is now written under func
+mode's constraints, where ``scan_en`` is 0 and each ``scan_out`` is held
+at 0, so the model has no arc to ``scan_out``. ``signoff`` times all
+three modes with one Liberty a corner, so in shift mode the top's
+``scan_out`` ports that a partition drives have no path. The Liberty of
+r32, written in the flow's merged mode, had a ``clk`` arc and a
+``scan_en`` arc on each. The func-mode model is right for func and the
+shift-mode SDC is right for shift, but no single model serves every mode
+as the views are written now.
+
+The flow's final report reads setup -384.5 ps on the register port's
+write data into ``u_reg_file`` (the flow times the scan ports to the 10
+ns bound); before the ECO the routed extraction read -385.3 ps there,
+against r32's -134.3 ps on the same paths. This run's global route left
+the route unrepaired at -254.1 ps, as the top's settings ask, and the
+ECO repairs hold and slew only. Hold after the ECO is worse than r32's
+(-71.9 ps at SS): the ECO's repair reached -110.6 ps at SS on estimates,
+and the final extraction reads -228.1 ps on partition outputs into
+``g_spine[*].u_narrow``; the paths were not traced one by one.
+
 Not run
 -------
 
-The top's detailed route was still running when this record was written
-(5 threads, after its second global route). Its ECO, final database, GDS,
-views by mode, the view SDC check at the top and ``signoff`` at the top
-were not run on r33, and ``make clock-alignment`` was not run on a routed
-top. The CI rehearsal of ``10c3b1f`` (clean clone, empty HOME) passed 10
-of 10 steps in 1,068 s beside the partition's ECO and the top's global
-route; at the top its function checks gave 29 of 30 and 14 of 20 mutants.
+The top's drc was running at this record (``--only drc``, 874 of the
+die's 4,368 windows, ``-j 12``). ``make ir-in-place``, flat timing and
+``make idle-power`` were not run on r33's layouts.

@@ -254,6 +254,17 @@ r33   dessie_rrg   9f22b0d   global      1 gcell over,     -254.1    -50,558   -
 r33   rrg_channel  9f22b0d   sign-off    every check but   +35.9     0         +5.3  0         1    21,161
                                          routing (1 M4
                                          short at an SRAM)
+r33   dessie_rrg   9f22b0d   ECO, final, route clean after -384.5    -111,382  -228  17 (ECO)  0    9,813
+                             GDS, views  the ECO removed
+                                         15 VDD stubs;
+                                         108 clock leaves
+                                         split
+r33   dessie_rrg   9f22b0d   sign-off    FAIL: constrained -1,742.9  --        -228  --        --   9,813
+                             without drc (shift scan_out
+                                         untimed behind
+                                         func Liberty);
+                                         LVS, routing,
+                                         gatesim pass
 ===== ============ ========= =========== ================= ========= ========= ===== ========= ==== =========
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/rrg_channel.toml

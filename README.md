@@ -26,49 +26,51 @@ and registered there. The partition's RTL changed last at commit
 top's at commit `2889251`, where a table refresh became one event.
 
 Both levels were rebuilt from synthesis on a replaced machine with the RTL
-of `2889251` and the flow of `9f22b0d` (r33). `signoff` on the
-partition's new layout passes every check but routing: DRC, LVS,
+of `2889251` and the flow of `9f22b0d` (r33), and `signoff` ran on both
+routed layouts. The partition passes every check but routing: DRC, LVS,
 equivalence, setup (+35.9 ps at SS), hold (+5.3 ps at FF), electrical,
 clocks, IR, power, all 20 gate-level runs (BIST included), the mutants,
-the run record and the rebuilt views among them. One M4 short at an
-SRAM pin, which the ECO's full route left, keeps routing open. The top of r33 was in its
-detailed route at the last commit; its ECO, GDS, views and `signoff`
-have not run. The top's `signoff` figures below are therefore of r32's
-layout (flow of `75da3d4`, RTL before `2889251`, RVT delay chains), which
-the build folder no longer holds: it passed 19 checks without drc, LVS,
-routing, equivalence and all 24 gate-level runs among them, and failed
-setup (-143.3 ps on the register port's write data, and the scan inputs
-in func mode), hold (-71.9 ps), slew, clock skew and slew, IR, structure,
-the abstract's obstructions, levels and the run record. Its IR read 6.2%
-of 0.7 V against the top's 1.0% because `signoff` feeds each partition's
-current at the middle of its strap-long supply pins; the project's
-in-place script, which spreads it along the straps, read a worst sum of
-7.04 mV (1.01%) at 1.25 times the load against 21 mV, and stands in
-(r32).
+the run record and the rebuilt views among them; one M4 short at an SRAM
+pin, which the ECO's full route left, keeps routing open (`signoff`
+OPEN). The top routed clean after its ECO, and passes 21 checks, LVS,
+routing, equivalence, crossings, grid, power and all 24 gate-level runs
+among them. It fails `constrained`, since the partition's Liberty,
+written under func mode's constraints, has no arcs to its `scan_out`
+pins, so 32 of the top's `scan_out` ports are untimed in shift mode; and
+it misses setup (-1,742.9 ps on the scan inputs into the partitions in
+func mode, -384.5 ps on the register port's write data on the flow's
+report), hold (-228.1 ps at SS, -152.4 ps at FF), slew, clock skew and
+slew, IR, structure, the abstract's obstructions, levels and the run
+record, each listed in `signoff/pending`. Its drc run had not ended at
+the last commit. IR reads 6.2% of 0.7 V against the top's 1.0% because
+`signoff` feeds each partition's current at the middle of its strap-long
+supply pins; the project's in-place script, which spreads it along the
+straps, read a worst sum of 7.04 mV (1.01%) at 1.25 times the load
+against 21 mV on r32, and stands in.
 Each figure names the run record in `runs/` that made it and the commit
 it ran on.
 
 | Target | Specification | `rrg_channel` | `dessie_rrg` | Source |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.25 ns | setup WNS +35.9 ps, `signoff` on r33's routed layout (`9f22b0d`) | `signoff` on the routed layout: setup -143.3 ps on the register port's write data into `u_reg_file` (418 of 464 endpoints), -1,417.8 ps from `scan_in` into the partitions in func mode (`75da3d4`) | r33, r32 |
-| Hold at SS and FF | met | `signoff`: met at every corner and mode, +13.4 ps at SS, +5.3 ps at FF (`9f22b0d`) | `signoff`: -71.9 ps at SS (412 endpoints, partition outputs into the spine), -39.3 ps at FF (577) after the ECO (`75da3d4`) | r33, r32 |
-| Register latency at SS | within about 100 ps | `signoff` clocks PASS, 15 of 15 items, port register spread and clock slew among them (`9f22b0d`) | `clk` from 559.5 to 1,377.8 ps; port registers up to 71.9 ps from the mean (bound 62.5), clock slew 115.6 ps at TT on 74 pins (`signoff`, `75da3d4`) | r33, r32 |
-| Constraints, every mode and corner | budgets, 38/8 ps, derates | `signoff --early` PASS (sdc, constrained, exceptions, `d5a63b7`) | `signoff --early` PASS on the netlist | r20, CI |
-| Benches, every run | pass | 13 of 13 items pass (`signoff`, `9f22b0d`) | 16 of 16 items pass (`signoff`, `75da3d4`) | r33, r32 |
-| Coverage | 90% of lines and branches | 100% and 100%, 2 points excluded (`signoff`, `9f22b0d`) | 100% and 100%, 7 exclusions (`10c3b1f`, CI rehearsal) | r33, `make function-top` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`signoff`, `9f22b0d`) | 29 of 30, 14 of 20 (`10c3b1f`, CI rehearsal) | r33, `make function-top` |
+| Core clock at SS, 5% OCV | 1.25 ns | setup WNS +35.9 ps, `signoff` on r33's routed layout (`9f22b0d`) | `signoff` on r33's routed layout: setup -1,742.9 ps from `scan_in` into the partitions in func mode, 850 of 25,398 endpoints in all; the flow's final report gives -384.5 ps on the register port's write data into `u_reg_file` (`9f22b0d`) | r33 |
+| Hold at SS and FF | met | `signoff`: met at every corner and mode, +13.4 ps at SS, +5.3 ps at FF (`9f22b0d`) | `signoff`: -228.1 ps at SS, -152.4 ps at FF (2,038 endpoints), partition outputs into the spine, after the ECO (`9f22b0d`) | r33 |
+| Register latency at SS | within about 100 ps | `signoff` clocks PASS, 15 of 15 items, port register spread and clock slew among them (`9f22b0d`) | `clk` mean 1,238 ps at SS; port registers up to 191.4 ps from the mean (bound 62.5), clock slew 102.1 ps at TT on 85 pins (`signoff`, `9f22b0d`) | r33 |
+| Constraints, every mode and corner | budgets, 38/8 ps, derates | `signoff --early` PASS (sdc, constrained, exceptions, `d5a63b7`) | `signoff --early` PASS on the netlist; on r33's routed layout `sdc` and `exceptions` PASS and `constrained` FAILs in shift mode, 32 `scan_out` ports untimed behind the partition's func-mode Liberty (`9f22b0d`) | r20, CI, r33 |
+| Benches, every run | pass | 13 of 13 items pass (`signoff`, `9f22b0d`) | 16 of 16 items pass (`signoff`, `9f22b0d`) | r33 |
+| Coverage | 90% of lines and branches | 100% and 100%, 2 points excluded (`signoff`, `9f22b0d`) | 100% and 100% (`signoff`, `9f22b0d`) | r33 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`signoff`, `9f22b0d`) | 29 of 30, 14 of 20 (`signoff`, `9f22b0d`) | r33 |
 | Four-state reset | control outputs known | 17 of 17 (`d189e12`) | 8 of 8 (`d189e12`) | `make four-state` |
 | Iteration at 64 lanes | 576 cycles or less | 544 (1,088 at 32 lanes) | 544 | `test=virus` |
 | Layer turnaround | 8 cycles or less | 8 | 8 | `test=virus` |
 | Synthesized cells | 1.5 x planned (94,000 partition) | 93,819 cells, buffers and ties aside, `signoff` size PASS (`d189e12`) | 44,027 cells, buffers included | r27, r01 |
 | SLVT share | 28% or less | 17.4% of the routed layout's cells (`b86f8e6`, r30; not counted on r31's ECO) | 20.9% after placement | r30, r04 |
 | Die outline | frozen at the RTL freeze | 269.136 x 179.280 um (48,251 um2), 53.0% at synthesis | 1,117.152 x 384.480 um (429,523 um2) | floorplan |
-| Global route | no overflow | none, 30.54% of the derated tracks, with M6 left to the top in a 60 um strip (`9f22b0d`) | none after 20 iterations with resistance-aware layer assignment, 10.37% of the tracks, setup -26.1 ps on the estimate (`f780bd5`); after `repair_design` every route read about -370 ps, and the top now keeps the first route unrepaired (`42ad146`) | r33, r31 |
+| Global route | no overflow | none, 30.54% of the derated tracks, with M6 left to the top in a 60 um strip (`9f22b0d`) | 1 gcell over (the flow's bound 3), left to the detailed route, which ended clean after the ECO; the estimate, left unrepaired as the top's settings ask, read setup -254.1 ps (`9f22b0d`); r31's route had ended without overflow | r33, r31 |
 | Scan shift | every chain | 4 chains through 19 lockup latches, with the top | 34 of 34 chains, 665 lockup latches, placed database | `make scan-shift-top` |
-| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.7 mW): 2.19 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins, so 2.74 mV (0.39%) at 1.25 x (`9f22b0d`); the worst lies beside the posterior macros, not at the rotators (`make lane-array-ir`, r31) | `make ir-in-place`, standing in for `signoff`'s ir (a `tool:` row in `signoff/pending`): at 1.25 x, 4.33 mV VDD and 4.72 mV VSS at the partition pins (0.54% at 1.0 x, share 1.0%), worst sum 7.04 mV (1.01%) against 21 mV; `signoff` feeds each partition's current at the middle of its strap-long M6 pins and reads 6.20% and 6.39% at 1.0 x (`75da3d4`) | r33, r32 |
+| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.7 mW): 2.19 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins, so 2.74 mV (0.39%) at 1.25 x (`9f22b0d`); the worst lies beside the posterior macros, not at the rotators (`make lane-array-ir`, r31) | `make ir-in-place`, standing in for `signoff`'s ir (a `tool:` row in `signoff/pending`): at 1.25 x, 4.33 mV VDD and 4.72 mV VSS at the partition pins (0.54% at 1.0 x, share 1.0%), worst sum 7.04 mV (1.01%) against 21 mV (`75da3d4`, r32); `signoff` feeds each partition's current at the middle of its strap-long M6 pins and reads 6.20% and 6.39% at 1.0 x on r33's layout as on r32's (`9f22b0d`) | r33, r32 |
 | Idle cell power | 15% of full load | 2.09% of the block's virus power (13.4 of 639.9 mW at TT, top and eight partitions, clock tree in), routed databases of r31 and r32 | same figure | `make idle-power`, r32 |
-| BIST on the final netlist | pass | the routed netlist passes all 20 `signoff` gate-level runs, BIST included (`9f22b0d`) | all 24 `signoff` gate-level runs pass on the routed netlist, BIST included (`75da3d4`) | r33, r32 |
-| DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS; routing open on one M4 short between `net6923` and `u_post5/u_mem`'s pins that the ECO's full route left; GDS and views built by mode, LEF and Liberty committed under `views/` and held to the rebuilt ones (`9f22b0d`) | `signoff` LVS, routing, equivalence and rtl PASS; DRC not run yet; GDS and views built, LEF and Liberty committed under `views/dessie_rrg/` and held to the rebuilt ones (`75da3d4`) | r33, r32 |
+| BIST on the final netlist | pass | the routed netlist passes all 20 `signoff` gate-level runs, BIST included (`9f22b0d`) | all 24 `signoff` gate-level runs pass on the routed netlist, BIST included (`9f22b0d`) | r33 |
+| DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS; routing open on one M4 short between `net6923` and `u_post5/u_mem`'s pins that the ECO's full route left; GDS and views built by mode, LEF and Liberty committed under `views/` and held to the rebuilt ones (`9f22b0d`) | `signoff` LVS, routing, equivalence and rtl PASS; `constrained` FAIL in shift mode (32 `scan_out` ports untimed behind the partition's func-mode Liberty); DRC run not finished; GDS and views built by mode, each mode's SDC passing the view SDC check, LEF and Liberty committed under `views/dessie_rrg/` and held to the rebuilt ones (`9f22b0d`) | r33 |
 
 ## Status
 
@@ -221,7 +223,12 @@ Closed:
   mode's constraints, and `NAME_func.sdc`, `NAME_shift.sdc` and
   `NAME_mbist.sdc`, each from its mode file, each read back into a fresh
   `sta` session on the final netlist with nothing unmatched (a copy with
-  one missing pin fails the check).
+  one missing pin fails the check), at both levels on r33's layouts. The
+  func-mode Liberty leaves the top's shift mode without the partition's
+  `scan_out` arcs (open, below).
+- The top of r33 routed clean: its ECO removed the 15 VDD stubs at the
+  north partitions' M5 pins where 16 of the detailed route's 18 markers
+  lay, and its route ended with no violation (r33).
 - The interface, plan and integration notes settle the cases that a
   reader had to guess, give the bump array as built (22 x 7, 77 a rail)
   and the codeword period with the narrowed spine (11,520 cycles,
@@ -237,17 +244,18 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   second pass routed incrementally on r31 (r32) stopped three times on
   pins without an access point. The 756 hold buffers that r33's ECO put
   at the SRAMs' write data pins (against 40 ps of uncertainty there) are
-  near that edge; the cause was not traced.
-- The top of r33 (RTL of `2889251`, flow of `9f22b0d`): the global
-  route ended one gcell over (bound 3) and its estimate, left unrepaired
-  as the top's settings ask, read setup -254.1 ps (the register port's
-  write data into `u_reg_file`, the threshold fit, `rst_n` into `u_ch5`)
-  and hold -128.0 ps at SS and -151.8 ps at FF. The detailed route was
-  running at the last commit; the ECO, GDS, views, the view SDC check and
-  `signoff` on it have not run, so the top's rows in `signoff/pending`
-  and the figures below are still r32's.
+  near that edge. The wire is a jog of `net6923` from an M5 run over the
+  SRAM's edge down to M4 at x = 27.708 um, 0.044 um inside the SRAM's M4
+  supply shapes, which end at 27.752 um; the detailed route stage had
+  left the same marker, and the ECO's full route of the same database
+  laid it again. A trial that routed the net alone behind a blockage at
+  the marker stopped after 20 minutes on a scan enable pin without an
+  access point in `g_lane[21]` (DRT-1231), as r31's second pass had; the
+  cause was not traced further.
 - The spine is clocked about 18 ps ahead of the partitions' port
-  registers at SS and 14 ps at FF (r33, clock tree stage), since its
+  registers at SS and 14 ps at FF on the clock tree stage's database, and
+  7.5 ps and 2.2 ps ahead on the routed top before its ECO (r33, both on
+  placement estimates), since its
   branches are balanced to the partition view's largest clock tree path
   (555.4 ps) and not to the port registers' mean.
 - The partition's Liberty keeps `scan_in`'s setup and hold arcs under
@@ -258,36 +266,46 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   a driver and no load (56 in r24: repair buffers, tie cells and a clock
   leaf buffer whose sinks moved to port-register leaves). The flow does
   not remove them yet; they were not counted again on r27.
-- The top, on r32's routed layout, which the build folder no longer
-  holds (`signoff` without drc; each item in `signoff/pending`):
-  - setup -143.3 ps at SS on the register port's write data into
-    `u_reg_file` (418 of 464 endpoints), whose spine nets the detailed
-    route laid on M4 and below; a global route with 30% of nets assigned
-    by resistance left their guides on M2 to M4 (trial). The scan inputs
-    into the partitions miss by up to 1.4 ns in func mode, since the
-    partition's Liberty keeps its scan input's setup arc.
-  - hold -71.9 ps at SS and -39.3 ps at FF after the ECO, whose repair
-    timed its 254 new clock buffers and edited nets on estimates; a
-    second ECO pass on the routed top's extraction routed clean but read
-    worse (hold -83.7 ps, setup -169.0 ps on the flow's report, r32).
-  - slew: 45 pins over 320 ps, up to 494.8 ps, on spine nets driven from
+- The top, on r33's routed layout (RTL of `2889251`, flow of
+  `9f22b0d`; `signoff` without drc, each item in `signoff/pending`):
+  - constrained (a FAIL): the partition's Liberty, written under func
+    mode's constraints, has no arcs to its `scan_out` pins, which func
+    mode holds at 0, and `signoff` times every mode with one Liberty a
+    corner, so 32 of the top's `scan_out` ports are untimed in shift
+    mode. r32's Liberty, written in the flow's merged mode, had those
+    arcs. A model that serves all three modes (func constraints with the
+    test inputs left free and none of the flow's bounds), or a way to
+    time each mode with its own model, is the next step.
+  - setup -1,742.9 ps at SS on the scan inputs into the partitions in
+    func mode, since the partition's Liberty keeps its scan input's setup
+    arc; the register port's write data into `u_reg_file` reads
+    -384.5 ps on the flow's final report, on spine nets that the
+    detailed route laid on M4 and below, and `u_thresh_fit`'s weight
+    fetch -238.8 ps; the ECO repairs no setup. r32's route had read
+    -134.3 ps on the same paths before its ECO; this run's global route
+    estimate read -254.1 ps.
+  - hold -228.1 ps at SS and -152.4 ps at FF after the ECO, from
+    partition outputs into `g_spine[*].u_narrow`; the ECO's repair timed
+    its 290 new clock buffers and 4,019 changed cells on estimates
+    (-110.6 ps at SS after its edits).
+  - slew: 52 pins over 320 ps, up to 629.8 ps, on spine nets driven from
     partition outputs, which the top leaves unbuffered since its global
     route keeps the first route without `repair_design`.
-  - clocks: port registers up to 71.9 ps from the mean (bound 62.5),
-    clock slew 115.6 ps at TT on 74 pins.
+  - clocks: port registers up to 191.4 ps from the mean (bound 62.5),
+    the output slice's, and clock slew 102.1 ps at TT on 85 pins.
   - IR: `signoff` gives 6.20% (VDD) and 6.39% (VSS) of 0.7 V at the
     virus load, against the top's 1.0%, because it feeds each partition's
     current into the middle of its M6 supply pins, which run the
-    partition's width; the project's script fed that way reads 35.6 mV
-    at 1.25 times the load. With the current spread along the straps and
-    the kit's sheet resistance on M7 to M9, `make ir-in-place` reads
-    4.72 mV at the partition pins (0.54% at the virus load) and a worst
-    sum of 7.04 mV (1.01% of 0.7 V) against 21 mV, and stands in, as a
-    `tool:` row in `signoff/pending` says.
-  - 8 repeaters with an open input (structure), the partition's routed
+    partition's width; `signoff` 1.6d gives the same on r33 as on r32.
+    With the current spread along the straps and the kit's sheet
+    resistance on M7 to M9, `make ir-in-place` read 4.72 mV at the
+    partition pins (0.54% at the virus load) and a worst sum of 7.04 mV
+    (1.01% of 0.7 V) against 21 mV on r32, and stands in, as a `tool:`
+    row in `signoff/pending` says. It was not run again on r33.
+  - 10 repeaters with an open input (structure), the partition's routed
     abstract obstructing strips that the clock tree stage's abstract left
-    open (macros), the partition's own misses (levels), no row in the run
-    record, and DRC, not yet run.
+    open (macros), the partition's open routing (levels), no row in the
+    run record, and DRC, whose run had not ended at the last commit.
 - The top's clock tree repair needs 8,318 hold buffers; most drive scan
   flops' `D` pins inside the spine, from the narrowing units' logic, whose
   registers span about 250 ps of latency on the placement estimate (r30).
@@ -299,8 +317,9 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
 - Flat timing across the hierarchy, and the requirements' clock gate hot
   spot and insertion delay risks, were not run on the routed top yet.
 - Mutants that survive the benches (the bars are met). At the top
-  (`make function-top` in the CI rehearsal of `10c3b1f`): 29 of 30 and 14 of 20, with the
-  control count on its bar. Survivors: one partition's `mbist_done` bit in
+  (`signoff` on r33's layout, `9f22b0d`, as in the CI rehearsal of
+  `10c3b1f`): 29 of 30 and 14 of 20, with the control count on its bar.
+  Survivors: one partition's `mbist_done` bit in
   the AND (equal to its column neighbour's); an early `element_end` in one
   partition's BIST (the macros have no faults); a pipe stage's value
   after `skid_valid <= 1'b1` stuck at 1, which is the value that statement
