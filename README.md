@@ -361,7 +361,8 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   global routes of the top, passed 10 of 10 steps in 17 minutes (993 s). A rehearsal of `bf510bf`,
   beside the top's drc run, passed 10 of 10 steps in 18 minutes (1,104 s). On the replaced machine, a rehearsal of `acd67d2`,
   beside the top's detailed route at 5 threads, passed 10 of 10 steps in
-  15 minutes (906 s).
+  15 minutes (906 s). A rehearsal of `992fe21`, beside the top's drc run at
+  12 cores, passed 10 of 10 steps in 20 minutes (1,208 s).
 
 ## Building and testing
 
