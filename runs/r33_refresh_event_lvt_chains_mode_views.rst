@@ -265,5 +265,16 @@ Not run
 -------
 
 The top's drc was running at this record (``--only drc``, 874 of the
-die's 4,368 windows, ``-j 12``). ``make ir-in-place``, flat timing and
-``make idle-power`` were not run on r33's layouts.
+die's 4,368 windows, ``-j 12``). Flat timing was not run on r33's
+layouts.
+
+``make ir-in-place idle-power`` on r33's databases built the partition's
+gate-level virus run (``POWER PASS``, 2 codewords) and then stopped at
+the top's: Verilator 5.046 stops with an internal error
+(``V3Localize.cpp:210``, "AstVarRef not under function") at the fork of
+the top bench's refresh run, added in ``10c3b1f``, when it builds the
+top's gate-level power bench from the final netlist. With
+``-fno-localize`` it faulted instead (trial, not kept). The RTL benches,
+``signoff``'s bench and its gate-level runs build the same bench without
+the error. The IR stand-in's and the idle share's figures are still
+r32's.

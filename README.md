@@ -46,7 +46,8 @@ the last commit. IR reads 6.2% of 0.7 V against the top's 1.0% because
 `signoff` feeds each partition's current at the middle of its strap-long
 supply pins; the project's in-place script, which spreads it along the
 straps, read a worst sum of 7.04 mV (1.01%) at 1.25 times the load
-against 21 mV on r32, and stands in.
+against 21 mV on r32, and stands in; on r33 it stops at a Verilator
+internal error while building the top's gate-level power bench.
 Each figure names the run record in `runs/` that made it and the commit
 it ran on.
 
@@ -260,8 +261,8 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   (555.4 ps) and not to the port registers' mean.
 - The partition's Liberty keeps `scan_in`'s setup and hold arcs under
   func mode's constraints, since the scan flop's arcs on its scan input
-  carry no condition on its scan enable; at the top they gave r32's
-  func-mode misses from `scan_in` into the partitions.
+  carry no condition on its scan enable; at the top they give the
+  func-mode misses from `scan_in` into the partitions (r32, r33).
 - Dangling cells: after the partition's clock tree repair some nets have
   a driver and no load (56 in r24: repair buffers, tie cells and a clock
   leaf buffer whose sinks moved to port-register leaves). The flow does
@@ -301,7 +302,11 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
     resistance on M7 to M9, `make ir-in-place` read 4.72 mV at the
     partition pins (0.54% at the virus load) and a worst sum of 7.04 mV
     (1.01% of 0.7 V) against 21 mV on r32, and stands in, as a `tool:`
-    row in `signoff/pending` says. It was not run again on r33.
+    row in `signoff/pending` says. On r33 the stand-in fails before its
+    top run: Verilator 5.046 stops with an internal error
+    (V3Localize.cpp:210) at the fork of the top bench's refresh run
+    (`10c3b1f`) when it builds the top's gate-level power bench, and
+    faults with `-fno-localize`; `make idle-power` stops there too.
   - 10 repeaters with an open input (structure), the partition's routed
     abstract obstructing strips that the clock tree stage's abstract left
     open (macros), the partition's open routing (levels), no row in the
