@@ -189,4 +189,5 @@ table refresh repair, written by mode. The top is not signed off:
   open (``signoff/pending``).
 * The top's scan chain lengths and order may change with the next
   layout.
-* DRC of the top's GDS has not finished a run.
+* DRC of the top's GDS passes on the fifth of its windows that sign-off
+  checks.

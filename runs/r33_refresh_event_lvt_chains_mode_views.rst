@@ -209,7 +209,10 @@ Sign-off of the top
 
 ``signoff run signoff/dessie_rrg.toml -D partition=hardened -j 7`` with
 every check but drc (``--only``), on r33's routed top with the
-partition's routed views, took 40 minutes; drc ran on its own after it::
+partition's routed views, took 40 minutes; drc ran on its own after it
+(``-j 12``, 99 minutes), and passed but for its pending row, which no
+longer matched a miss (``nothing fails under the pending row
+dessie_rrg:drc``); the row is removed::
 
     SIGNOFF FAIL dessie_rrg (not signed off): 21 passed; failed: constrained;
     open: structure, macros, ir, slack, clocks, electrical, levels, record;
@@ -239,6 +242,7 @@ structure   OPEN    10 repeater inputs open
 macros      OPEN    12 obstruction differences from the clock tree abstract
 levels      OPEN    the partition's run is OPEN (routing)
 record      OPEN    no row for the top
+drc         PASS    3 of 4 items, the fourth the stale pending row; 874 of 4,368 windows
 =========== ======= =============================================================
 
 ``constrained`` is new. The partition's Liberty is now written under func
@@ -264,9 +268,7 @@ and the final extraction reads -228.1 ps on partition outputs into
 Not run
 -------
 
-The top's drc was running at this record (``--only drc``, 874 of the
-die's 4,368 windows, ``-j 12``). Flat timing was not run on r33's
-layouts.
+Flat timing was not run on r33's layouts.
 
 ``make ir-in-place idle-power`` on r33's databases built the partition's
 gate-level virus run (``POWER PASS``, 2 codewords) and then stopped at

@@ -259,12 +259,13 @@ r33   dessie_rrg   9f22b0d   ECO, final, route clean after -384.5    -111,382  -
                                          15 VDD stubs;
                                          108 clock leaves
                                          split
-r33   dessie_rrg   9f22b0d   sign-off    FAIL: constrained -1,742.9  --        -228  --        --   9,813
-                             without drc (shift scan_out
-                                         untimed behind
+r33   dessie_rrg   9f22b0d   sign-off,   FAIL: constrained -1,742.9  --        -228  --        0    9,813
+                             drc in its  (shift scan_out
+                             own run     untimed behind
                                          func Liberty);
                                          LVS, routing,
-                                         gatesim pass
+                                         drc, gatesim
+                                         pass
 ===== ============ ========= =========== ================= ========= ========= ===== ========= ==== =========
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/rrg_channel.toml

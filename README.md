@@ -41,8 +41,8 @@ it misses setup (-1,742.9 ps on the scan inputs into the partitions in
 func mode, -384.5 ps on the register port's write data on the flow's
 report), hold (-228.1 ps at SS, -152.4 ps at FF), slew, clock skew and
 slew, IR, structure, the abstract's obstructions, levels and the run
-record, each listed in `signoff/pending`. Its drc run had not ended at
-the last commit. IR reads 6.2% of 0.7 V against the top's 1.0% because
+record, each listed in `signoff/pending`. Its drc, run on its own,
+passes on 874 of the die's 4,368 windows. IR reads 6.2% of 0.7 V against the top's 1.0% because
 `signoff` feeds each partition's current at the middle of its strap-long
 supply pins; the project's in-place script, which spreads it along the
 straps, read a worst sum of 7.04 mV (1.01%) at 1.25 times the load
@@ -71,7 +71,7 @@ it ran on.
 | Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.7 mW): 2.19 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins, so 2.74 mV (0.39%) at 1.25 x (`9f22b0d`); the worst lies beside the posterior macros, not at the rotators (`make lane-array-ir`, r31) | `make ir-in-place`, standing in for `signoff`'s ir (a `tool:` row in `signoff/pending`): at 1.25 x, 4.33 mV VDD and 4.72 mV VSS at the partition pins (0.54% at 1.0 x, share 1.0%), worst sum 7.04 mV (1.01%) against 21 mV (`75da3d4`, r32); `signoff` feeds each partition's current at the middle of its strap-long M6 pins and reads 6.20% and 6.39% at 1.0 x on r33's layout as on r32's (`9f22b0d`) | r33, r32 |
 | Idle cell power | 15% of full load | 2.09% of the block's virus power (13.4 of 639.9 mW at TT, top and eight partitions, clock tree in), routed databases of r31 and r32 | same figure | `make idle-power`, r32 |
 | BIST on the final netlist | pass | the routed netlist passes all 20 `signoff` gate-level runs, BIST included (`9f22b0d`) | all 24 `signoff` gate-level runs pass on the routed netlist, BIST included (`9f22b0d`) | r33 |
-| DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS; routing open on one M4 short between `net6923` and `u_post5/u_mem`'s pins that the ECO's full route left; GDS and views built by mode, LEF and Liberty committed under `views/` and held to the rebuilt ones (`9f22b0d`) | `signoff` LVS, routing, equivalence and rtl PASS; `constrained` FAIL in shift mode (32 `scan_out` ports untimed behind the partition's func-mode Liberty); DRC run not finished; GDS and views built by mode, each mode's SDC passing the view SDC check, LEF and Liberty committed under `views/dessie_rrg/` and held to the rebuilt ones (`9f22b0d`) | r33 |
+| DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS; routing open on one M4 short between `net6923` and `u_post5/u_mem`'s pins that the ECO's full route left; GDS and views built by mode, LEF and Liberty committed under `views/` and held to the rebuilt ones (`9f22b0d`) | `signoff` LVS, routing, equivalence and rtl PASS; `constrained` FAIL in shift mode (32 `scan_out` ports untimed behind the partition's func-mode Liberty); DRC PASS (874 of 4,368 windows, run on its own); GDS and views built by mode, each mode's SDC passing the view SDC check, LEF and Liberty committed under `views/dessie_rrg/` and held to the rebuilt ones (`9f22b0d`) | r33 |
 
 ## Status
 
@@ -229,7 +229,8 @@ Closed:
   `scan_out` arcs (open, below).
 - The top of r33 routed clean: its ECO removed the 15 VDD stubs at the
   north partitions' M5 pins where 16 of the detailed route's 18 markers
-  lay, and its route ended with no violation (r33).
+  lay, and its route ended with no violation. `signoff`'s drc passes on
+  its GDS, on 874 of the die's 4,368 windows (r33).
 - The interface, plan and integration notes settle the cases that a
   reader had to guess, give the bump array as built (22 x 7, 77 a rail)
   and the codeword period with the narrowed spine (11,520 cycles,
@@ -268,7 +269,8 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   leaf buffer whose sinks moved to port-register leaves). The flow does
   not remove them yet; they were not counted again on r27.
 - The top, on r33's routed layout (RTL of `2889251`, flow of
-  `9f22b0d`; `signoff` without drc, each item in `signoff/pending`):
+  `9f22b0d`; `signoff` with drc run on its own, each item in
+  `signoff/pending`):
   - constrained (a FAIL): the partition's Liberty, written under func
     mode's constraints, has no arcs to its `scan_out` pins, which func
     mode holds at 0, and `signoff` times every mode with one Liberty a
@@ -309,8 +311,8 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
     faults with `-fno-localize`; `make idle-power` stops there too.
   - 10 repeaters with an open input (structure), the partition's routed
     abstract obstructing strips that the clock tree stage's abstract left
-    open (macros), the partition's open routing (levels), no row in the
-    run record, and DRC, whose run had not ended at the last commit.
+    open (macros), the partition's open routing (levels), and no row in
+    the run record.
 - The top's clock tree repair needs 8,318 hold buffers; most drive scan
   flops' `D` pins inside the spine, from the narrowing units' logic, whose
   registers span about 250 ps of latency on the placement estimate (r30).
