@@ -270,13 +270,21 @@ Not run
 
 Flat timing was not run on r33's layouts.
 
-``make ir-in-place idle-power`` on r33's databases built the partition's
-gate-level virus run (``POWER PASS``, 2 codewords) and then stopped at
-the top's: Verilator 5.046 stops with an internal error
+``make ir-in-place idle-power`` on r33's databases first built the
+partition's gate-level virus run (``POWER PASS``, 2 codewords) and then
+stopped at the top's: Verilator 5.046 stops with an internal error
 (``V3Localize.cpp:210``, "AstVarRef not under function") at the fork of
 the top bench's refresh run, added in ``10c3b1f``, when it builds the
-top's gate-level power bench from the final netlist. With
-``-fno-localize`` it faulted instead (trial, not kept). The RTL benches,
-``signoff``'s bench and its gate-level runs build the same bench without
-the error. The IR stand-in's and the idle share's figures are still
-r32's.
+top's gate-level power bench with SAIF tracing (the same bench verilates
+without ``--trace-saif``). With ``-fno-localize`` it faulted instead
+(trial, not kept). With the bench's lines after its design instance out
+of the trace (``scripts/power_trace.vlt``) it builds; with the whole
+bench file out, the design's own nets left the trace too and the
+activity step failed, as it must. Then, on r33's layouts:
+
+- ``make ir-in-place``: PASS, 4.33 mV VDD and 4.72 mV VSS at the
+  partition pins at 1.25 times the virus load, a worst sum of 7.04 mV
+  VDD (1.01% of 0.7 V) and 6.77 mV VSS against 21 mV, the spine's worst
+  4.43 mV and 4.65 mV; the same figures as on r32.
+- ``make idle-power``: PASS, the block's standard cells take 13.547 mW
+  parked against 639.997 mW at the virus load, 2.12% (limit 15%).

@@ -75,15 +75,16 @@ $(eval $(call netlist_rule,dessie_rrg,$(POWER_TOP_DB),$(wildcard $(POWER_CH_LIB)
 # GATE-LEVEL RUNS
 # Level, bench, top module, files, plusargs, scope. The netlist stands in for
 # the level's RTL, and at the top the partitions run as their RTL. The window
-# marks in the log cut the activity to the measuring window.
+# marks in the log cut the activity to the measuring window. The bench's own
+# signals stay out of the trace (scripts/power_trace.vlt).
 define sim_rule
-$(POWER_CHECKS)/$(1)/$(2)/sim: $(POWER_CHECKS)/cells.v $(POWER_CHECKS)/$(1)/netlist.v $(4)
+$(POWER_CHECKS)/$(1)/$(2)/sim: $(POWER_CHECKS)/cells.v $(POWER_CHECKS)/$(1)/netlist.v $(4) $(POWER_ROOT)/scripts/power_trace.vlt
 	rm -rf $(POWER_CHECKS)/$(1)/$(2)/obj
 	mkdir -p $(POWER_CHECKS)/$(1)/$(2)
 	$(VERILATOR) --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY \
 	  -j $(POWER_JOBS) --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module $(3) \
-	  -Mdir $(POWER_CHECKS)/$(1)/$(2)/obj -o ../sim \
+	  -Mdir $(POWER_CHECKS)/$(1)/$(2)/obj -o ../sim $(POWER_ROOT)/scripts/power_trace.vlt \
 	  $(POWER_PACKAGES) $(POWER_CHECKS)/cells.v $(POWER_MACROS) $(POWER_CHECKS)/$(1)/netlist.v $(4) \
 	  > $(POWER_CHECKS)/$(1)/$(2)/compile.log 2>&1 || { tail -20 $(POWER_CHECKS)/$(1)/$(2)/compile.log; exit 1; }
 

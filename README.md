@@ -45,9 +45,8 @@ record, each listed in `signoff/pending`. Its drc, run on its own,
 passes on 874 of the die's 4,368 windows. IR reads 6.2% of 0.7 V against the top's 1.0% because
 `signoff` feeds each partition's current at the middle of its strap-long
 supply pins; the project's in-place script, which spreads it along the
-straps, read a worst sum of 7.04 mV (1.01%) at 1.25 times the load
-against 21 mV on r32, and stands in; on r33 it stops at a Verilator
-internal error while building the top's gate-level power bench.
+straps, reads a worst sum of 7.04 mV (1.01%) at 1.25 times the load
+against 21 mV on r33's layouts, as on r32's, and stands in.
 Each figure names the run record in `runs/` that made it and the commit
 it ran on.
 
@@ -68,8 +67,8 @@ it ran on.
 | Die outline | frozen at the RTL freeze | 269.136 x 179.280 um (48,251 um2), 53.0% at synthesis | 1,117.152 x 384.480 um (429,523 um2) | floorplan |
 | Global route | no overflow | none, 30.54% of the derated tracks, with M6 left to the top in a 60 um strip (`9f22b0d`) | 1 gcell over (the flow's bound 3), left to the detailed route, which ended clean after the ECO; the estimate, left unrepaired as the top's settings ask, read setup -254.1 ps (`9f22b0d`); r31's route had ended without overflow | r33, r31 |
 | Scan shift | every chain | 4 chains through 19 lockup latches, with the top | 34 of 34 chains, 665 lockup latches, placed database | `make scan-shift-top` |
-| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.7 mW): 2.19 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins, so 2.74 mV (0.39%) at 1.25 x (`9f22b0d`); the worst lies beside the posterior macros, not at the rotators (`make lane-array-ir`, r31) | `make ir-in-place`, standing in for `signoff`'s ir (a `tool:` row in `signoff/pending`): at 1.25 x, 4.33 mV VDD and 4.72 mV VSS at the partition pins (0.54% at 1.0 x, share 1.0%), worst sum 7.04 mV (1.01%) against 21 mV (`75da3d4`, r32); `signoff` feeds each partition's current at the middle of its strap-long M6 pins and reads 6.20% and 6.39% at 1.0 x on r33's layout as on r32's (`9f22b0d`) | r33, r32 |
-| Idle cell power | 15% of full load | 2.09% of the block's virus power (13.4 of 639.9 mW at TT, top and eight partitions, clock tree in), routed databases of r31 and r32 | same figure | `make idle-power`, r32 |
+| Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.7 mW): 2.19 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins, so 2.74 mV (0.39%) at 1.25 x (`9f22b0d`); the worst lies beside the posterior macros, not at the rotators (`make lane-array-ir`, r31) | `make ir-in-place`, standing in for `signoff`'s ir (a `tool:` row in `signoff/pending`): at 1.25 x, 4.33 mV VDD and 4.72 mV VSS at the partition pins (0.54% at 1.0 x, share 1.0%), worst sum 7.04 mV (1.01%) against 21 mV, the same on r33's layouts (`9f22b0d`) as on r32's; `signoff` feeds each partition's current at the middle of its strap-long M6 pins and reads 6.20% and 6.39% at 1.0 x on r33's layout as on r32's (`9f22b0d`) | r33, r32 |
+| Idle cell power | 15% of full load | 2.12% of the block's virus power (13.5 of 640.0 mW at TT, top and eight partitions, clock tree in), routed databases of r33 (`9f22b0d`); r32: 2.09% | same figure | `make idle-power`, r33 |
 | BIST on the final netlist | pass | the routed netlist passes all 20 `signoff` gate-level runs, BIST included (`9f22b0d`) | all 24 `signoff` gate-level runs pass on the routed netlist, BIST included (`9f22b0d`) | r33 |
 | DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS; routing open on one M4 short between `net6923` and `u_post5/u_mem`'s pins that the ECO's full route left; GDS and views built by mode, LEF and Liberty committed under `views/` and held to the rebuilt ones (`9f22b0d`) | `signoff` LVS, routing, equivalence and rtl PASS; `constrained` FAIL in shift mode (32 `scan_out` ports untimed behind the partition's func-mode Liberty); DRC PASS (874 of 4,368 windows, run on its own); GDS and views built by mode, each mode's SDC passing the view SDC check, LEF and Liberty committed under `views/dessie_rrg/` and held to the rebuilt ones (`9f22b0d`) | r33 |
 
@@ -304,11 +303,10 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
     resistance on M7 to M9, `make ir-in-place` read 4.72 mV at the
     partition pins (0.54% at the virus load) and a worst sum of 7.04 mV
     (1.01% of 0.7 V) against 21 mV on r32, and stands in, as a `tool:`
-    row in `signoff/pending` says. On r33 the stand-in fails before its
-    top run: Verilator 5.046 stops with an internal error
-    (V3Localize.cpp:210) at the fork of the top bench's refresh run
-    (`10c3b1f`) when it builds the top's gate-level power bench, and
-    faults with `-fno-localize`; `make idle-power` stops there too.
+    row in `signoff/pending` says; on r33's layouts it reads the same.
+    The power checks' gate-level runs leave the top bench's own code out
+    of their trace (`scripts/power_trace.vlt`), since Verilator 5.046
+    stopped with an internal error at the fork of its refresh run.
   - 10 repeaters with an open input (structure), the partition's routed
     abstract obstructing strips that the clock tree stage's abstract left
     open (macros), the partition's open routing (levels), and no row in
