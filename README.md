@@ -367,7 +367,9 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   beside the top's drc run, passed 10 of 10 steps in 18 minutes (1,104 s). On the replaced machine, a rehearsal of `acd67d2`,
   beside the top's detailed route at 5 threads, passed 10 of 10 steps in
   15 minutes (906 s). A rehearsal of `992fe21`, beside the top's drc run at
-  12 cores, passed 10 of 10 steps in 20 minutes (1,208 s).
+  12 cores, passed 10 of 10 steps in 20 minutes (1,208 s). A rehearsal of `a866138`,
+  with nothing else running, passed 10 of 10 steps in 17 minutes
+  (1,011 s).
 
 ## Building and testing
 
