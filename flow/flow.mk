@@ -81,8 +81,8 @@ $(eval $(call content_stamp,ch_global_route,$(CH_TCL) flow/$(CH)/route_settings.
 $(eval $(call content_stamp,ch_detail_route,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/detail_route.tcl))
 $(eval $(call content_stamp,ch_eco,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/$(CH)/eco_settings.tcl flow/common/eco.tcl flow/common/clock_leaves.tcl))
 $(eval $(call content_stamp,ch_final,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/final.tcl))
-$(eval $(call content_stamp,ch_views,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/views.tcl scripts/check_view_sdc.tcl $(wildcard $(PROJECT_ROOT)/constraints/$(CH)*.sdc)))
-$(eval $(call content_stamp,top_views,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/views.tcl scripts/check_view_sdc.tcl $(wildcard $(PROJECT_ROOT)/constraints/$(TOP)*.sdc)))
+$(eval $(call content_stamp,ch_views,$(CH_TCL) flow/$(CH)/route_settings.tcl flow/common/views.tcl scripts/check_view_sdc.tcl scripts/check_view_arcs.tcl scripts/drop_lib_arcs.py $(wildcard $(PROJECT_ROOT)/constraints/$(CH)*.sdc)))
+$(eval $(call content_stamp,top_views,$(TOP_TCL) flow/$(TOP)/route_settings.tcl flow/common/views.tcl scripts/check_view_sdc.tcl scripts/check_view_arcs.tcl scripts/drop_lib_arcs.py $(wildcard $(PROJECT_ROOT)/constraints/$(TOP)*.sdc)))
 $(eval $(call content_stamp,top_synth,$(TOP_RTL) flow/$(TOP)/config.mk))
 $(eval $(call content_stamp,top_floorplan,$(TOP_TCL) flow/$(TOP)/floorplan.tcl))
 $(eval $(call content_stamp,top_pins,$(TOP_TCL) flow/$(TOP)/pins.tcl))
@@ -188,26 +188,31 @@ $(CH_BUILD)/final.gds: $(CH_BUILD)/13_final.odb
 	$(call gds,$(CH_BUILD),$(CH),$(MACRO_LEFS),)
 
 # VIEWS
-# The hand-off views: Liberty at each corner and the LEF, netlist and SPEF
-# under the func mode's constraints, and the SDC of each mode, written from
-# that mode's files. Each written SDC is then read into a fresh timing
-# session on the written netlist, where it must match every object it names.
+# The hand-off views: a timing model at each corner, one session a corner,
+# that serves every signed-off mode; the LEF, netlist and SPEF; and the SDC of
+# each mode, written from that mode's files. Each written SDC is then read
+# into a fresh timing session on the written netlist, where it must match
+# every object it names and lists the ports that its mode times. Each model
+# must carry an arc at each of those ports.
 VIEW_MODES = func shift mbist
+VIEW_MODELS = slow typical fast
 define hand_off_views
-	$(call stage,$(1),$(2),flow/common/views.tcl,views_slow,VIEW_STAGE=final VIEW_CORNER=SS VIEW_MODE=func VIEW_SOURCE=$(3))
-	$(call stage,$(1),$(2),flow/common/views.tcl,views_typical,VIEW_STAGE=final VIEW_CORNER=TT VIEW_MODE=func VIEW_SOURCE=$(3))
-	$(call stage,$(1),$(2),flow/common/views.tcl,views_fast,VIEW_STAGE=final VIEW_CORNER=FF VIEW_MODE=func VIEW_SOURCE=$(3))
-	$(foreach mode,$(filter-out func,$(VIEW_MODES)),$(call stage,$(1),$(2),flow/common/views.tcl,views_$(mode)_sdc,VIEW_STAGE=final VIEW_CORNER=SS VIEW_MODE=$(mode) VIEW_SDC_ONLY=1 VIEW_SOURCE=$(3))
+	$(call stage,$(1),$(2),flow/common/views.tcl,views_slow,VIEW_STAGE=final VIEW_CORNER=SS VIEW_MODE=model VIEW_SOURCE=$(3))
+	$(call stage,$(1),$(2),flow/common/views.tcl,views_typical,VIEW_STAGE=final VIEW_CORNER=TT VIEW_MODE=model VIEW_SOURCE=$(3))
+	$(call stage,$(1),$(2),flow/common/views.tcl,views_fast,VIEW_STAGE=final VIEW_CORNER=FF VIEW_MODE=model VIEW_SOURCE=$(3))
+	$(foreach mode,$(VIEW_MODES),$(call stage,$(1),$(2),flow/common/views.tcl,views_$(mode)_sdc,VIEW_STAGE=final VIEW_CORNER=SS VIEW_MODE=$(mode) VIEW_SDC_ONLY=1 VIEW_SOURCE=$(3))
 	)
 	$(call check_view_sdcs,$(1),$(2)/views)
+	$(call check_view_arcs,$(1),$(2)/views)
 endef
 
-# One SDC: design, views folder, SDC, log. A run passes only with the
-# script's last line and no unmatched object or error in its log. The
-# physical-only cells have no Liberty and link as black boxes.
+# One SDC: design, views folder, SDC, log, and the list of the ports that
+# its mode times (optional). A run passes only with the script's last line
+# and no unmatched object or error in its log. The physical-only cells have
+# no Liberty and link as black boxes.
 PHYSICAL_ONLY = module (TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* not found
 define check_view_sdc
-	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) DESIGN=$(1) VIEW_DIR=$(2) VIEW_SDC=$(3) \
+	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) DESIGN=$(1) VIEW_DIR=$(2) VIEW_SDC=$(3) $(if $(5),TIMED_PORTS=$(5)) \
 	  $(if $(filter $(TOP),$(1)),PARTITION_VIEWS=$(CH_VIEWS)) sta -no_init -no_splash -exit scripts/check_view_sdc.tcl > $(4) 2>&1; \
 	  if grep -q '^check_view_sdc: .* read$$' $(4) \
 	    && ! grep -vE '$(PHYSICAL_ONLY)' $(4) | grep -qiE '(not found|no valid objects|^error|unknown)'; then \
@@ -218,18 +223,40 @@ endef
 # that the netlist lacks, which the check must refuse.
 define check_view_sdcs
 	mkdir -p $(2)/sdc_check
-	$(foreach mode,$(VIEW_MODES),$(call check_view_sdc,$(1),$(2),$(2)/$(1)_$(mode).sdc,$(2)/sdc_check/$(mode).log)
+	$(foreach mode,$(VIEW_MODES),$(call check_view_sdc,$(1),$(2),$(2)/$(1)_$(mode).sdc,$(2)/sdc_check/$(mode).log,$(2)/sdc_check/$(mode)_ports.txt)
 	)
 	{ cat $(2)/$(1)_func.sdc; echo 'set_false_path -to [get_pins no_such_cell/D]'; } > $(2)/sdc_check/unmatched.sdc
 	if ( $(call check_view_sdc,$(1),$(2),$(2)/sdc_check/unmatched.sdc,$(2)/sdc_check/unmatched.log) ) > /dev/null; then \
 	  echo "view SDC check: an unmatched pin passed"; exit 1; else echo "view SDC check: an unmatched pin fails, as it must"; fi
 endef
 
+# Models: views folder, Liberty files, log. The lists of timed ports come
+# from the view SDC check of each mode.
+define check_view_arc
+	cd $(PROJECT_ROOT) && VIEW_MODELS="$(2)" \
+	  TIMED_PORTS="$(foreach mode,$(VIEW_MODES),$(mode)=$(1)/sdc_check/$(mode)_ports.txt)" \
+	  sta -no_init -no_splash -exit scripts/check_view_arcs.tcl > $(3) 2>&1; \
+	  if grep -q '^check_view_arcs: pass$$' $(3) && ! grep -qiE '^(error|warning)' $(3); then \
+	    echo "view arcs $(2): pass"; else echo "view arcs $(2): FAIL"; grep -iE 'no arc|no pin|FAIL|warning|error' $(3) | head -8; exit 1; fi
+endef
+
+# The models of one level at every corner, then a copy of the slow model
+# without the arcs at the first port that func mode times, which the check
+# must refuse.
+define check_view_arcs
+	$(call check_view_arc,$(2),$(foreach model,$(VIEW_MODELS),$(2)/$(1)_$(model).lib),$(2)/sdc_check/arcs.log)
+	python3 scripts/drop_lib_arcs.py $(2)/$(1)_slow.lib "$$(head -1 $(2)/sdc_check/func_ports.txt)" $(2)/sdc_check/dropped.lib
+	if ( $(call check_view_arc,$(2),$(2)/sdc_check/dropped.lib,$(2)/sdc_check/dropped.log) ) > /dev/null; then \
+	  echo "view arc check: a port without arcs passed"; exit 1; else echo "view arc check: a port without arcs fails, as it must"; fi
+endef
+
 .PHONY: check-view-sdc-ch check-view-sdc-top
 check-view-sdc-ch:
 	$(call check_view_sdcs,$(CH),$(CH_VIEWS))
+	$(call check_view_arcs,$(CH),$(CH_VIEWS))
 check-view-sdc-top:
 	$(call check_view_sdcs,$(TOP),$(TOP_BUILD)/views)
+	$(call check_view_arcs,$(TOP),$(TOP_BUILD)/views)
 
 # One corner a session. The top is built with the views of the clock tree
 # stage, so that it can start before the partition is routed; the final

@@ -33,4 +33,32 @@ if {![regexp {set_case_analysis} $text]} {
   error "check_view_sdc: $sdc_file holds no case analysis"
 }
 report_checks -path_delay max -group_path_count 1 -format end
+
+# PORTS THAT THE MODE TIMES
+# For the views' arc check: every port but the clock sources that the mode's
+# case analysis leaves free (logic value X).
+if {[info exists ::env(TIMED_PORTS)]} {
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
+  set timed {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set pin [sta::get_port_pin $port]
+    if {$name in $clock_sources || [sta::pin_sim_logic_value $pin] ne "X"} {
+      continue
+    }
+    lappend timed $name
+  }
+  if {[llength $timed] == 0} {
+    error "check_view_sdc: $sdc_file times no port"
+  }
+  set channel [open $::env(TIMED_PORTS) w]
+  puts $channel [join [lsort $timed] \n]
+  close $channel
+  puts "check_view_sdc: [llength $timed] ports timed, written to $::env(TIMED_PORTS)"
+}
 puts "check_view_sdc: $sdc_file read"
