@@ -21,7 +21,12 @@ View              ``rrg_channel``   ``dessie_rrg``    Notes
 GDS               Yes               Yes               The top's includes the partitions
 LEF               Yes               Yes               Abstract with pins and obstructions
 Liberty           SS, TT, FF        SS, TT, FF        Timing models of the routed design,
-                                                      written under func mode's constraints
+                                                      one a corner for func, shift and
+                                                      mbist: an arc at every port that
+                                                      one of the modes times, the test
+                                                      ports among them; no function, so
+                                                      each mode's SDC one level up picks
+                                                      its paths (below)
 Netlist           Yes               Yes               Final Verilog, with the scan chains
 SPEF              Yes               Yes               One RC set, as the kit has one
 SDC               func, shift,      func, shift,      One file for each mode
@@ -30,12 +35,34 @@ SDC               func, shift,      func, shift,      One file for each mode
 ================= ================= ================= ======================================
 
 Each SDC is read into a fresh timing session on the final netlist when the
-views are built, and must match every object that it names. The Liberty
-models keep the setup and hold arcs of ``scan_in`` in func mode, because the
-scan flop's arcs on its scan input carry no condition on its scan enable.
-They have no arcs to ``scan_out``, which func mode holds at 0, so a shift-mode
-timing run that uses them leaves the scan outputs of the partitions, and the
-top's ``scan_out`` ports behind them, untimed.
+views are built, and must match every object that it names. Each Liberty
+model is written from the base constraints alone, with ``scan_en``,
+``test_mode`` and ``mbist_en`` free and none of the flow's own bounds on the
+scan ports, so that one model a corner serves all three modes:
+
+* setup and hold arcs from the port's clock (``clk``, or ``cfg_clk`` at
+  the top's register port) at the inputs, the test inputs ``scan_in``,
+  ``scan_en``, ``test_mode`` and ``mbist_en`` among them;
+* clock-to-output arcs at the outputs, ``scan_out``, ``mbist_done`` and
+  ``mbist_fail`` among them, and a combinational arc from ``scan_en`` at
+  each ``scan_out`` and, at the top, from ``mbist_en`` at ``mbist_done``
+  and ``mbist_fail``;
+* at the top, combinational arcs from ``rst_n``, ``cfg_rst_n`` and
+  ``test_mode`` to ``chN_in_ready``, ``m_axis_tvalid``, ``m_axis_tlast``
+  and ``reg_ack``, which the reset bypass of test mode
+  (``test_mode ? rst_n : synchronized reset``) reaches;
+* where the modes differ, the worst of them. At SS the partition's
+  ``rst_n`` hold arc is 324.3 ps (317.4 ps under func mode's case
+  analysis), and the top's setup arcs of ``rst_n`` and ``cfg_rst_n`` are
+  -242.7 ps and 286.8 ps (-670.4 ps and -81.7 ps), through the same
+  bypass.
+
+A model has no logic function, so the case analysis of each mode's SDC at
+the next level up chooses that mode's paths; it cannot hold a port of the
+model constant. The setup and hold arcs of ``scan_in`` stand in func mode
+too, because the scan flop's arcs on its scan input carry no condition on
+its scan enable. When the views are built, each model must have an arc at
+every port that the case analysis of one of the three modes leaves free.
 
 The Liberty corners are those of the kit:
 
@@ -174,13 +201,12 @@ LEF and Liberty are kept under ``views/rrg_channel/``, and sign-off holds
 them to each new build. The partition is not signed off yet: one router
 violation at an SRAM pin is open (``signoff/pending``). The top's views
 under ``views/dessie_rrg/`` are those of r33's routed layout, with the
-table refresh repair, written by mode. The top is not signed off:
+table refresh repair: one timing model a corner for all three modes and
+an SDC a mode. The top is not signed off:
 
 * Setup, hold, slew and the clock's skew and slew at the top miss
   (``signoff/pending``), so the top's Liberty describes a layout that
   does not meet 800 MHz yet.
-* Shift-mode timing at the top does not reach the partitions' scan
-  outputs, since the partition's Liberty has no arc to them (above).
 * IR: the project's in-place analysis gives at most 4.72 mV at the
   partition pins and a worst sum of 7.04 mV (1.01% of 0.7 V) at 1.25
   times the virus load, against 21 mV. ``signoff``'s ir reads 6.2% (VDD)

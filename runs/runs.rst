@@ -266,6 +266,17 @@ r33   dessie_rrg   9f22b0d   sign-off,   FAIL: constrained -1,742.9  --        -
                                          LVS, routing,
                                          drc, gatesim
                                          pass
+r34   rrg_channel  b42519e   views,      one model a       +35.9     0         +5.3  0         1    21,161
+                             sign-off    corner for every
+                                         mode; r33's
+                                         figures, routing
+                                         open
+r34   dessie_rrg   b42519e   ECO, views, ECO and GDS as    -1,742.9  --        -228  --        0    9,813
+                             sign-off,   r33's;
+                             drc in its  constrained PASS
+                             own run     in every mode,
+                                         other figures
+                                         r33's
 ===== ============ ========= =========== ================= ========= ========= ===== ========= ==== =========
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/rrg_channel.toml
@@ -290,4 +301,5 @@ Records: ``r01_trial_synthesis.rst``, ``r02_ir_trial.rst``,
 ``r30_cloned_gate_trees_partition_port_leaves.rst``,
 ``r31_top_full_reroute_partition_parallel_port_leaves.rst``,
 ``r32_top_eco_signoff.rst``,
-``r33_refresh_event_lvt_chains_mode_views.rst``.
+``r33_refresh_event_lvt_chains_mode_views.rst``,
+``r34_mode_models.rst``.

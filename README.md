@@ -27,18 +27,19 @@ top's at commit `2889251`, where a table refresh became one event.
 
 Both levels were rebuilt from synthesis on a replaced machine with the RTL
 of `2889251` and the flow of `9f22b0d` (r33), and `signoff` ran on both
-routed layouts. The partition passes every check but routing: DRC, LVS,
+routed layouts. Their hand-off views were then written again from those
+layouts with one timing model a corner for all three modes (flow of
+`b42519e`, r34); the top's ECO, which reads the partition's models, ran
+again and made the same layout, and `signoff` ran on both levels once
+more. The partition passes every check but routing: DRC, LVS,
 equivalence, setup (+35.9 ps at SS), hold (+5.3 ps at FF), electrical,
 clocks, IR, power, all 20 gate-level runs (BIST included), the mutants,
 the run record and the rebuilt views among them; one M4 short at an SRAM
 pin, which the ECO's full route left, keeps routing open (`signoff`
-OPEN). The top routed clean after its ECO, and passes 21 checks, LVS,
-routing, equivalence, crossings, grid, power and all 24 gate-level runs
-among them. It fails `constrained`, since the partition's Liberty,
-written under func mode's constraints, has no arcs to its `scan_out`
-pins, so 32 of the top's `scan_out` ports are untimed in shift mode; and
-it misses setup (-1,742.9 ps on the scan inputs into the partitions in
-func mode, -384.5 ps on the register port's write data on the flow's
+OPEN). The top routed clean after its ECO, and passes 22 checks, LVS,
+routing, equivalence, crossings, grid, power, all 24 gate-level runs and
+`constrained` in every mode among them (r34). It misses setup
+(-1,742.9 ps on the scan inputs into the partitions in func mode, -384.5 ps on the register port's write data on the flow's
 report), hold (-228.1 ps at SS, -152.4 ps at FF), slew, clock skew and
 slew, IR, structure, the abstract's obstructions, levels and the run
 record, each listed in `signoff/pending`. Its drc, run on its own,
@@ -55,7 +56,7 @@ it ran on.
 | Core clock at SS, 5% OCV | 1.25 ns | setup WNS +35.9 ps, `signoff` on r33's routed layout (`9f22b0d`) | `signoff` on r33's routed layout: setup -1,742.9 ps from `scan_in` into the partitions in func mode, 850 of 25,398 endpoints in all; the flow's final report gives -384.5 ps on the register port's write data into `u_reg_file` (`9f22b0d`) | r33 |
 | Hold at SS and FF | met | `signoff`: met at every corner and mode, +13.4 ps at SS, +5.3 ps at FF (`9f22b0d`) | `signoff`: -228.1 ps at SS, -152.4 ps at FF (2,038 endpoints), partition outputs into the spine, after the ECO (`9f22b0d`) | r33 |
 | Register latency at SS | within about 100 ps | `signoff` clocks PASS, 15 of 15 items, port register spread and clock slew among them (`9f22b0d`) | `clk` mean 1,238 ps at SS; port registers up to 191.4 ps from the mean (bound 62.5), clock slew 102.1 ps at TT on 85 pins (`signoff`, `9f22b0d`) | r33 |
-| Constraints, every mode and corner | budgets, 38/8 ps, derates | `signoff --early` PASS (sdc, constrained, exceptions, `d5a63b7`) | `signoff --early` PASS on the netlist; on r33's routed layout `sdc` and `exceptions` PASS and `constrained` FAILs in shift mode, 32 `scan_out` ports untimed behind the partition's func-mode Liberty (`9f22b0d`) | r20, CI, r33 |
+| Constraints, every mode and corner | budgets, 38/8 ps, derates | `signoff --early` PASS (sdc, constrained, exceptions, `d5a63b7`); on r33's routed layout with r34's models, PASS (`b42519e`) | `signoff --early` PASS on the netlist; on r33's routed layout with r34's models `sdc`, `exceptions` and `constrained` PASS, every `scan_out` port timed in shift mode (`b42519e`) | r20, CI, r34 |
 | Benches, every run | pass | 13 of 13 items pass (`signoff`, `9f22b0d`) | 16 of 16 items pass (`signoff`, `9f22b0d`) | r33 |
 | Coverage | 90% of lines and branches | 100% and 100%, 2 points excluded (`signoff`, `9f22b0d`) | 100% and 100% (`signoff`, `9f22b0d`) | r33 |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`signoff`, `9f22b0d`) | 29 of 30, 14 of 20 (`signoff`, `9f22b0d`) | r33 |
@@ -70,7 +71,7 @@ it ran on.
 | Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.7 mW): 2.19 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins, so 2.74 mV (0.39%) at 1.25 x (`9f22b0d`); the worst lies beside the posterior macros, not at the rotators (`make lane-array-ir`, r31) | `make ir-in-place`, standing in for `signoff`'s ir (a `tool:` row in `signoff/pending`): at 1.25 x, 4.33 mV VDD and 4.72 mV VSS at the partition pins (0.54% at 1.0 x, share 1.0%), worst sum 7.04 mV (1.01%) against 21 mV, the same on r33's layouts (`9f22b0d`) as on r32's; `signoff` feeds each partition's current at the middle of its strap-long M6 pins and reads 6.20% and 6.39% at 1.0 x on r33's layout as on r32's (`9f22b0d`) | r33, r32 |
 | Idle cell power | 15% of full load | 2.12% of the block's virus power (13.5 of 640.0 mW at TT, top and eight partitions, clock tree in), routed databases of r33 (`9f22b0d`); r32: 2.09% | same figure | `make idle-power`, r33 |
 | BIST on the final netlist | pass | the routed netlist passes all 20 `signoff` gate-level runs, BIST included (`9f22b0d`) | all 24 `signoff` gate-level runs pass on the routed netlist, BIST included (`9f22b0d`) | r33 |
-| DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS; routing open on one M4 short between `net6923` and `u_post5/u_mem`'s pins that the ECO's full route left; GDS and views built by mode, LEF and Liberty committed under `views/` and held to the rebuilt ones (`9f22b0d`) | `signoff` LVS, routing, equivalence and rtl PASS; `constrained` FAIL in shift mode (32 `scan_out` ports untimed behind the partition's func-mode Liberty); DRC PASS (874 of 4,368 windows, run on its own); GDS and views built by mode, each mode's SDC passing the view SDC check, LEF and Liberty committed under `views/dessie_rrg/` and held to the rebuilt ones (`9f22b0d`) | r33 |
+| DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS; routing open on one M4 short between `net6923` and `u_post5/u_mem`'s pins that the ECO's full route left (`9f22b0d`, again with `b42519e`); GDS and views rebuilt with one timing model a corner for all three modes and an SDC a mode, each model with an arc at every port that a mode times, LEF and Liberty committed under `views/` and held to the rebuilt ones (`b42519e`) | `signoff` LVS, routing, equivalence, rtl and constrained PASS; DRC PASS (874 of 4,368 windows, run on its own, DRC_R34); GDS and views rebuilt with one timing model a corner for all three modes and an SDC a mode, each SDC passing the view SDC check and each model with an arc at every port that a mode times, LEF and Liberty committed under `views/dessie_rrg/` and held to the rebuilt ones (`b42519e`) | r33, r34 |
 
 ## Status
 
@@ -219,13 +220,17 @@ Closed:
   spine's offset from the partitions' port registers as -18.4 ps at SS
   and -14.1 ps at FF (RVT chains: -17.2 and -31.7 ps), a drift of 4.3 ps
   against the check's 10.
-- The hand-off views are written by mode (`a656305`): Liberty under func
-  mode's constraints, and `NAME_func.sdc`, `NAME_shift.sdc` and
-  `NAME_mbist.sdc`, each from its mode file, each read back into a fresh
-  `sta` session on the final netlist with nothing unmatched (a copy with
-  one missing pin fails the check), at both levels on r33's layouts. The
-  func-mode Liberty leaves the top's shift mode without the partition's
-  `scan_out` arcs (open, below).
+- The hand-off views serve every mode (`a656305`, `b42519e`, r34): one
+  Liberty model a corner, written from the base constraints with the
+  test inputs free and none of the flow's bounds, and `NAME_func.sdc`,
+  `NAME_shift.sdc` and `NAME_mbist.sdc`, each from its mode file. Each
+  SDC is read back into a fresh `sta` session on the final netlist with
+  nothing unmatched (a copy with one missing pin fails the check), and
+  each model must have an arc at every port that one of the modes leaves
+  free by case analysis (r33's func-mode models fail it at `scan_out`,
+  and the top's at `mbist_done` and `mbist_fail`; a copy of the slow
+  model without one port's arcs fails it in the same step). At the top,
+  `signoff`'s constrained check passes in every mode.
 - The top of r33 routed clean: its ECO removed the 15 VDD stubs at the
   north partitions' M5 pins where 16 of the detailed route's 18 markers
   lay, and its route ended with no violation. `signoff`'s drc passes on
@@ -237,8 +242,8 @@ Closed:
 
 Open (each with its figure in `signoff/pending` where `signoff` checks it):
 
-- Partition, on r33's layout (flow `9f22b0d`): `signoff` passes every
-  check but routing, which finds one M4 short between `net6923` and
+- Partition, on r33's layout (flow `9f22b0d`, and again with r34's
+  models, `b42519e`): `signoff` passes every check but routing, which finds one M4 short between `net6923` and
   `u_post5/u_mem`'s pins at (27.692, 45.324) um, left by the ECO's full
   route of every net. A marker at the same macro edge ended r27's, r29's
   and r31's routes too; r30's second ECO route had ended clean, and a
@@ -259,25 +264,19 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   placement estimates), since its
   branches are balanced to the partition view's largest clock tree path
   (555.4 ps) and not to the port registers' mean.
-- The partition's Liberty keeps `scan_in`'s setup and hold arcs under
-  func mode's constraints, since the scan flop's arcs on its scan input
-  carry no condition on its scan enable; at the top they give the
-  func-mode misses from `scan_in` into the partitions (r32, r33).
+- The partition's model carries `scan_in`'s setup and hold arcs in every
+  mode, since the scan flop's arcs on its scan input carry no condition
+  on its scan enable and a model has no function that the top's case
+  analysis could use; at the top they give the func-mode misses from
+  `scan_in` into the partitions (r32, r33, r34).
 - Dangling cells: after the partition's clock tree repair some nets have
   a driver and no load (56 in r24: repair buffers, tie cells and a clock
   leaf buffer whose sinks moved to port-register leaves). The flow does
   not remove them yet; they were not counted again on r27.
 - The top, on r33's routed layout (RTL of `2889251`, flow of
-  `9f22b0d`; `signoff` with drc run on its own, each item in
-  `signoff/pending`):
-  - constrained (a FAIL): the partition's Liberty, written under func
-    mode's constraints, has no arcs to its `scan_out` pins, which func
-    mode holds at 0, and `signoff` times every mode with one Liberty a
-    corner, so 32 of the top's `scan_out` ports are untimed in shift
-    mode. r32's Liberty, written in the flow's merged mode, had those
-    arcs. A model that serves all three modes (func constraints with the
-    test inputs left free and none of the flow's bounds), or a way to
-    time each mode with its own model, is the next step.
+  `9f22b0d`) with r34's models (flow of `b42519e`; `signoff` with drc
+  run on its own, each item in `signoff/pending`; every figure below
+  the same in r33's and r34's runs):
   - setup -1,742.9 ps at SS on the scan inputs into the partitions in
     func mode, since the partition's Liberty keeps its scan input's setup
     arc; the register port's write data into `u_reg_file` reads
@@ -394,7 +393,7 @@ checkout is reused where it is still current.
 | `make eco-ch`, `make eco-top` | ECO on the routed database: late netlist patch, names, supply stubs at block pins (top), clock leaves, slew drivers, hold |
 | `make eco2-ch` | A second ECO pass on the partition's routed ECO database, routed incrementally; not in the flow's chain, last run at `ac8f83d` on r31's layout (the top's second pass, `ECO_PASS=2`, likewise on r32's) |
 | `make final-ch`, `make final-top` | Flow to the routed database and GDS |
-| `make views-ch`, `make views-top` | Hand-off views: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF under func mode's constraints, and the SDC of each mode, each read back into a fresh `sta` session on the netlist (`make check-view-sdc-ch`, `make check-view-sdc-top`) |
+| `make views-ch`, `make views-top` | Hand-off views: GDS, LEF, netlist, SPEF, a Liberty model at SS, TT and FF for all three modes, and the SDC of each mode; each SDC is read back into a fresh `sta` session on the netlist, and each model must have an arc at every port that a mode times (`make check-view-sdc-ch`, `make check-view-sdc-top`) |
 | `make commit-views-ch`, `make commit-views-top` | Copy each level's LEF and Liberty under `views/` |
 | `make power-up-ch`, `make power-up-top` | RTL benches from all-zeros and all-ones register state |
 | `make drc-windows-ch` | Each window that `signoff`'s drc marked, checked again from the full GDS with a halo |
