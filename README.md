@@ -368,7 +368,8 @@ Open (each with its figure in `signoff/pending` where `signoff` checks it):
   15 minutes (906 s). A rehearsal of `992fe21`, beside the top's drc run at
   12 cores, passed 10 of 10 steps in 20 minutes (1,208 s). A rehearsal of `a866138`,
   with nothing else running, passed 10 of 10 steps in 17 minutes
-  (1,011 s).
+  (1,011 s). A rehearsal of `3af9b81`, beside the top's drc run at 7
+  cores, passed 10 of 10 steps in 18 minutes (1,105 s).
 
 ## Building and testing
 
