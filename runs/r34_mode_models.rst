@@ -141,4 +141,9 @@ pins, port registers up to 191.4 ps from the mean, IR 6.20% and 6.39%
 (the ``tool:`` row), 10 open repeater inputs, 12 obstruction differences,
 29 of 30 and 14 of 20 mutants, 24 of 24 gate-level runs.
 
-DRC_R34
+drc ran on its own beside the rest (``-j 7``, 108 min) on the GDS that
+equals r33's but for its date records::
+
+    PASS  drc          3 of 3 items passed, 6491 s
+
+on 874 of the die's 4,368 windows, as on r33.

@@ -43,7 +43,7 @@ routing, equivalence, crossings, grid, power, all 24 gate-level runs and
 report), hold (-228.1 ps at SS, -152.4 ps at FF), slew, clock skew and
 slew, IR, structure, the abstract's obstructions, levels and the run
 record, each listed in `signoff/pending`. Its drc, run on its own,
-passes on 874 of the die's 4,368 windows. IR reads 6.2% of 0.7 V against the top's 1.0% because
+passes on 874 of the die's 4,368 windows (r33, and r34 on the same layout). IR reads 6.2% of 0.7 V against the top's 1.0% because
 `signoff` feeds each partition's current at the middle of its strap-long
 supply pins; the project's in-place script, which spreads it along the
 straps, reads a worst sum of 7.04 mV (1.01%) at 1.25 times the load
@@ -71,7 +71,7 @@ it ran on.
 | Static IR drop at 1.25 x virus | 21 mV in place, 1.4% partition, 1.0% top | `signoff` ir on the routed layout at 1.0 x (139.7 mW): 2.19 mV VDD (0.31%), 1.79 mV VSS (0.26%), fed at its M6 pins, so 2.74 mV (0.39%) at 1.25 x (`9f22b0d`); the worst lies beside the posterior macros, not at the rotators (`make lane-array-ir`, r31) | `make ir-in-place`, standing in for `signoff`'s ir (a `tool:` row in `signoff/pending`): at 1.25 x, 4.33 mV VDD and 4.72 mV VSS at the partition pins (0.54% at 1.0 x, share 1.0%), worst sum 7.04 mV (1.01%) against 21 mV, the same on r33's layouts (`9f22b0d`) as on r32's; `signoff` feeds each partition's current at the middle of its strap-long M6 pins and reads 6.20% and 6.39% at 1.0 x on r33's layout as on r32's (`9f22b0d`) | r33, r32 |
 | Idle cell power | 15% of full load | 2.12% of the block's virus power (13.5 of 640.0 mW at TT, top and eight partitions, clock tree in), routed databases of r33 (`9f22b0d`); r32: 2.09% | same figure | `make idle-power`, r33 |
 | BIST on the final netlist | pass | the routed netlist passes all 20 `signoff` gate-level runs, BIST included (`9f22b0d`) | all 24 `signoff` gate-level runs pass on the routed netlist, BIST included (`9f22b0d`) | r33 |
-| DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS; routing open on one M4 short between `net6923` and `u_post5/u_mem`'s pins that the ECO's full route left (`9f22b0d`, again with `b42519e`); GDS and views rebuilt with one timing model a corner for all three modes and an SDC a mode, each model with an arc at every port that a mode times, LEF and Liberty committed under `views/` and held to the rebuilt ones (`b42519e`) | `signoff` LVS, routing, equivalence, rtl and constrained PASS; DRC PASS (874 of 4,368 windows, run on its own, DRC_R34); GDS and views rebuilt with one timing model a corner for all three modes and an SDC a mode, each SDC passing the view SDC check and each model with an arc at every port that a mode times, LEF and Liberty committed under `views/dessie_rrg/` and held to the rebuilt ones (`b42519e`) | r33, r34 |
+| DRC, LVS, GDS, hand-off views | clean | `signoff` DRC PASS (98 of 486 windows), LVS PASS, equivalence with the synthesized netlist and the RTL PASS; routing open on one M4 short between `net6923` and `u_post5/u_mem`'s pins that the ECO's full route left (`9f22b0d`, again with `b42519e`); GDS and views rebuilt with one timing model a corner for all three modes and an SDC a mode, each model with an arc at every port that a mode times, LEF and Liberty committed under `views/` and held to the rebuilt ones (`b42519e`) | `signoff` LVS, routing, equivalence, rtl and constrained PASS; DRC PASS (874 of 4,368 windows, run on its own, `b42519e`); GDS and views rebuilt with one timing model a corner for all three modes and an SDC a mode, each SDC passing the view SDC check and each model with an arc at every port that a mode times, LEF and Liberty committed under `views/dessie_rrg/` and held to the rebuilt ones (`b42519e`) | r33, r34 |
 
 ## Status
 
@@ -234,7 +234,7 @@ Closed:
 - The top of r33 routed clean: its ECO removed the 15 VDD stubs at the
   north partitions' M5 pins where 16 of the detailed route's 18 markers
   lay, and its route ended with no violation. `signoff`'s drc passes on
-  its GDS, on 874 of the die's 4,368 windows (r33).
+  its GDS, on 874 of the die's 4,368 windows (r33, and r34 on the same layout).
 - The interface, plan and integration notes settle the cases that a
   reader had to guess, give the bump array as built (22 x 7, 77 a rail)
   and the codeword period with the narrowed spine (11,520 cycles,
